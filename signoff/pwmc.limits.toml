@@ -95,3 +95,9 @@ min = 32
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 1
+
+# Outline fixed at RTL freeze: near-square core at 52% utilization
+# (core 1,606.08 x 1,606.50 um, die 2,326.08 x 2,332.26 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5425100
