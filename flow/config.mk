@@ -11,6 +11,11 @@ export DESIGN_NAME = pwmc_chip
 export DESIGN_NICKNAME = pwmc
 export PLATFORM = ihp-sg13g2
 
+# Wire estimates and the cuts' resistance for extraction, in place of the platform's
+# The platform's file gives each via 2 ohm where the technology LEF gives 20, and it stays
+# in the database, so the flow's extraction read a quarter of sign-off's wire resistance.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Inputs
 SYNTH_NETLIST ?= $(PROJECT_DIR)/build/synth/pwmc_chip.v
 FLOW_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
@@ -133,10 +138,10 @@ export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 export EXTRACTION_SCALE = slow 1.12 fast 0.88
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.08
-# Sign-off's 150 ps at the clock pins at the typical corner, as read at the slow corner
-# by this stage's extraction. At 0.2 and 0.19 ns five pins of bank C0 read 151.1 ps at
-# sign-off, where this stage read at most 0.175 ns on every clock pin.
-export CLOCK_PIN_SLEW = 0.165
+# Sign-off's 150 ps at the clock pins at the typical corner, as read at the slow corner.
+# On run 16 the worst clock pin read 172 ps at the slow corner and 109 ps at the typical
+# one, so 150 ps at typical is about 0.24 ns at slow; 0.2 keeps a margin.
+export CLOCK_PIN_SLEW = 0.2
 # Leaves of the strongest buffer whose wire adds more than this to a clock pin's slew at
 # the slow corner move to their registers
 export CLOCK_LEAF_STRONGEST = sg13g2_buf_16

@@ -13,8 +13,10 @@ set_propagated_clock [all_clocks]
 # The router's extraction reaches the timer only through a SPEF. Without the round trip the
 # stage timed every wire as zero, and read 0.49 ns of setup where sign-off read -0.51.
 # Sign-off scales the extracted capacitance for each corner's RC, so each corner gets its
-# own copy. The extraction also gives each input pad's own pad metal 1.5 pF, which sign-off
-# does not see, so the nets to the bond pads are left out and keep their estimates.
+# own copy. The extraction takes each via's resistance from the cut layers, which the wire
+# file of the flow sets to the technology LEF's, as sign-off does. The extraction also gives
+# each input pad's own pad metal 1.5 pF, which sign-off does not see, so the nets to the bond
+# pads are left out and keep their estimates.
 set spef_filter {
   /^\*C_UNIT/ { print "*C_UNIT " scale " PF"; next }
   /^\*D_NET/ { block = $0 "\n"; inside = 1; port = 0; next }

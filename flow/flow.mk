@@ -30,7 +30,7 @@ layout-tools:
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@test -x "$(OPENROAD_EXE)" || { echo "No layout tool: set OPENROAD_EXE or LAYOUT"; exit 1; }
 
-$(PNR_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_ROOT)/flow/config.mk
+$(PNR_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_ROOT)/flow/config.mk $(LAYOUT_ROOT)/flow/layer_rc.tcl
 	mkdir -p $(PNR_RESULTS) $(PNR_STAMPS)
 	rm -f $(PNR_RESULTS)/1_synth.odb
 	cp $(SYNTH_NETLIST) $@
