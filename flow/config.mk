@@ -142,10 +142,6 @@ export ECO_HOLD_MARGIN = 0.08
 # On run 16 the worst clock pin read 172 ps at the slow corner and 109 ps at the typical
 # one, so 150 ps at typical is about 0.24 ns at slow; 0.2 keeps a margin.
 export CLOCK_PIN_SLEW = 0.2
-# Leaves of the strongest buffer whose wire adds more than this to a clock pin's slew at
-# the slow corner move to their registers
-export CLOCK_LEAF_STRONGEST = sg13g2_buf_16
-export CLOCK_WIRE_SLEW = 0.02
 
 # Fill without decap cells, which break Metal1 spacing next to some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

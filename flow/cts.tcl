@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] memory_pins.tcl]
+source [file join [file dirname [info script]] region_lift.tcl]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -26,10 +27,54 @@ if {[info exists ::env(CTS_TOOL_OPTIONS)]} {
   source $::env(CTS_TOOL_OPTIONS)
 }
 
+# Report the leaf farthest from its registers
+proc farthest_leaf {} {
+  set block [ord::get_db_block]
+  set farthest 0.0
+  set name ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock] &&
+                ![drives_clock [$iterm getInst]]} {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$driver eq "" || $count == 0} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $sum_x / $count) + abs($y - $sum_y / $count)) / 1000.0}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set name [$driver getName]
+    }
+  }
+  puts [format "Clock tree: the farthest leaf, %s, stands %.0f um from the centre of its registers" $name $farthest]
+}
+
 # Build the trees
+# The placement regions are lifted meanwhile. The tree builder puts its cells only where
+# they may legally stand, and a region admits only its group, so leaves of the bank
+# registers stood beyond the next bank's region, 270 to 630 um from their registers.
+set ::flow_dir [file dirname [info script]]
 repair_clock_inverters
+set regions [lift_regions]
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -balance_levels -repair_clock_nets {*}$tree_options
+restore_regions $regions
+farthest_leaf
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -188,8 +233,11 @@ foreach memory $memories {
   [$buffer findITerm A] disconnect
 }
 set used [dict create]
+set regions [lift_regions]
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -balance_levels -repair_clock_nets {*}$tree_options
+restore_regions $regions
+farthest_leaf
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -207,10 +255,11 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 buffer_memory_pins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-source [file join [file dirname [info script]] region_cells.tcl]
+source [file join $::flow_dir region_cells.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+farthest_leaf
 
 # Report the memory clock lead
 foreach memory $memories {

@@ -5,6 +5,7 @@ load_design 5_route.odb 5_route.sdc
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir stage_report.tcl]
 source [file join $flow_dir memory_pins.tcl]
+source [file join $flow_dir region_lift.tcl]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
@@ -59,43 +60,6 @@ proc slow_clock_leaves {} {
   return $leaves
 }
 
-# Find clock leaves whose wire, not their drive, slows the clock
-# Sign-off's extraction gives long wires more resistance than this stage's: the strongest
-# leaves of bank C0, 265 um from their registers, read 0.136 ns here at the slow corner
-# and 151 ps at sign-off's typical corner. A leaf of the strongest size whose wire adds
-# more than CLOCK_WIRE_SLEW to the slew at a clock pin moves to the centre of its pins.
-proc far_clock_leaves {} {
-  set leaves [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq ""} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-      set cell [get_cells -of_objects $driver]
-      set name [get_full_name $cell]
-      if {[dict exists $leaves $name] || [get_property $cell ref_name] ne $::env(CLOCK_LEAF_STRONGEST) ||
-          $slew - [get_property $driver slew_max] <= $::env(CLOCK_WIRE_SLEW)} {
-        continue
-      }
-      set inst [[ord::get_db_block] findInst $name]
-      set sum_x 0
-      set sum_y 0
-      set count 0
-      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm getInst] ne $inst} {
-          lassign [$iterm getAvgXY] found x y
-          incr sum_x $x
-          incr sum_y $y
-          incr count
-        }
-      }
-      dict set leaves $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
-  }
-  return $leaves
-}
-
 define_process_corner -ext_model_index 0 X
 time_routed_wires 6_eco_routed
 stage_report 6_eco_routed
@@ -113,9 +77,7 @@ puts [format "ECO: setup %.3f ns, hold %.3f ns, %d slew, cap or fanout misses in
 # Leave a clean layout as it is
 # Pad pins are left out of the count, because the board load lies beyond their own limits.
 # Setup must keep the ECO's margin, since sign-off read 0.06 ns less than the stage did.
-set far [dict size [far_clock_leaves]]
-puts "ECO: $far clock leaves slowed by their wires"
-if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0 && $electrical == 0 && $antennas == 0 && $leaves == 0 && $far == 0} {
+if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0 && $electrical == 0 && $antennas == 0 && $leaves == 0} {
   puts "ECO: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_eco.sdc
@@ -229,8 +191,7 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s.*VIOLATED} $text] {
   }
 }
 set drivers [dict merge $drivers [slow_clock_leaves]]
-set far_leaves [far_clock_leaves]
-if {[dict size $drivers] > 0 || [dict size $far_leaves] > 0} {
+if {[dict size $drivers] > 0} {
   set before [cell_states]
   remove_fillers
   global_route -start_incremental
@@ -251,18 +212,11 @@ if {[dict size $drivers] > 0 || [dict size $far_leaves] > 0} {
       }
     }
   }
-  dict for {name centre} $far_leaves {
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
-    $inst setLocation {*}$centre
-    puts [format "ECO: %s moved from (%.1f, %.1f) to its registers at (%.1f, %.1f) um" $name \
-      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {[lindex $centre 0] / 1000.0}] [expr {[lindex $centre 1] / 1000.0}]]
-  }
   buffer_memory_pins
   place_and_reroute $before
   time_routed_wires 6_eco
 
-  # The moved leaves clock their registers earlier, so hold is repaired once more
+  # Stronger clock leaves clock their registers earlier, so hold is repaired once more
   if {[worst_slack -min] < 0} {
     set before [cell_states]
     remove_fillers

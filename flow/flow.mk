@@ -109,7 +109,8 @@ LAYOUT_GDS := $(PLATFORM_HOME)/gds/sg13g2_stdcell.gds $(PLATFORM_HOME)/gds/sg13g
 PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 
-STAGE_SCRIPTS := $(addprefix $(LAYOUT_ROOT)/flow/,config.mk stage_report.tcl region_cells.tcl memory_pins.tcl)
+STAGE_SCRIPTS := $(addprefix $(LAYOUT_ROOT)/flow/,config.mk stage_report.tcl region_cells.tcl region_lift.tcl \
+  memory_pins.tcl)
 PNR_STAGE = $(PNR_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: cts global-route route eco gds final

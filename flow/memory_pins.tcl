@@ -3,7 +3,8 @@
 # Buffer memory pins over their slew or capacitance limit
 # A hold cell far from a memory input, or a long wire on a memory output, breaks the
 # memories' tight slew limits. A second call of repair_design strung hundreds of buffers
-# on the reset tree instead, so each such pin gets one buffer right outside the keep-out.
+# on the reset tree instead, so each such pin gets one buffer right outside the keep-out,
+# in the bank's region, which is lifted meanwhile.
 proc buffer_memory_pins {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -12,6 +13,7 @@ proc buffer_memory_pins {} {
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
   set count 0
+  set regions [lift_regions]
   foreach {line name} [regexp -all -inline -line {^(\S+/u_sram/\S+)\s.*VIOLATED} $text] {
     if {[info exists done($name)]} {
       continue
@@ -32,6 +34,7 @@ proc buffer_memory_pins {} {
     }
     incr count
   }
+  restore_regions $regions
   estimate_parasitics -placement
   puts "Memory pins: $count buffered against their slew or capacitance limit"
 }
