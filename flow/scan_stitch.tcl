@@ -72,6 +72,48 @@ proc serpentine {flops band upward} {
   return $order
 }
 
+# Functional clock of a flop, clk unless it is one of the other two
+proc domain {inst} {
+  set pin [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+  foreach clock [get_property $pin clocks] {
+    if {[get_name $clock] ne "clk"} {
+      return [get_name $clock]
+    }
+  }
+  return clk
+}
+
+proc separate_domains {order} {
+  set domains [lmap inst $order {domain $inst}]
+  set moved 0
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    if {[lsort [lrange $domains $index $index+1]] ne {bclk ring_clk}} {
+      continue
+    }
+    set found [lindex [lsearch -all -exact [lrange $domains $index+2 end-1] clk] 0]
+    if {$found ne ""} {
+      incr found [expr {$index + 2}]
+    } else {
+      set found [lindex [lsearch -all -exact [lrange $domains 1 $index-1] clk] end]
+      if {$found eq ""} {
+        error "Scan: no clk flop to put between [[lindex $order $index] getName] and [[lindex $order $index+1] getName]"
+      }
+      incr found
+    }
+    set inst [lindex $order $found]
+    set order [lreplace $order $found $found]
+    set domains [lreplace $domains $found $found]
+    if {$found < $index} {
+      incr index -1
+    }
+    set order [linsert $order $index+1 $inst]
+    set domains [linsert $domains $index+1 clk]
+    incr moved
+  }
+  puts "Scan: $moved clk flops put between receiver and ring flops"
+  return $order
+}
+
 # Split the flops into strips
 set flops [lsort -real -index 1 $flops]
 set chains {}
@@ -98,6 +140,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lset order $swap $keep
     }
   }
+  # Keep the receiver and ring flops apart
+  # Functional mode times each hop of a chain as a path between its flops' clocks. The
+  # receiver and the ring interface share no signal, so their clocks have no bound, and a
+  # hop between them read -1.29 ns: a clk flop goes between the two.
+  set order [separate_domains $order]
   lappend chains $order
 }
 
