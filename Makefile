@@ -101,31 +101,93 @@ own-checks-selftest: fourstate-broken
 	@echo "own-checks-selftest: every check failed on its bad input"
 
 # Hand-off views
-VIEWS_DIR := build/views
+VIEWS_DIR ?= build/views
+VIEWS_WORK ?= $(VIEWS_DIR)/work
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-VIEW_SESSION = FINAL_ODB=$(abspath $(FINAL_DIR)/final.odb) VIEW_DIR=$(abspath $(VIEWS_DIR)) \
-  VIEW_SDC=$(abspath constraints/func.sdc) VIEW_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
-  openroad -exit -no_init -no_splash flow/views.tcl
-VIEW_LIBS_slow = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-VIEW_LIBS_typ = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-VIEW_LIBS_fast = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
-.PHONY: views
-views: final
-	mkdir -p $(VIEWS_DIR)
-	for corner in slow typ fast; do \
-	  case $$corner in slow) libs="$(VIEW_LIBS_slow)";; typ) libs="$(VIEW_LIBS_typ)";; fast) libs="$(VIEW_LIBS_fast)";; esac; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" $(VIEW_SESSION) > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
+# Liberty of each corner, as sign-off reads it, with the cell library first
+VIEW_LIBS_slow_1p08V_125C = $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+VIEW_LIBS_typ_1p20V_25C = $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+VIEW_LIBS_fast_1p32V_m40C = $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+VIEW_INPUTS = $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds $(PNR_DIR)/scan_chains.txt
+VIEW_SESSION = env -u PWMC_TEST_CONTROLS VIEW_ODB=$(abspath $(FINAL_DIR)/final.odb) VIEW_DIR=$(abspath $(VIEWS_DIR)) \
+  openroad -exit -no_init -no_splash -threads 4
+VIEW_CHECK = python3 flow/views_check.py --work $(VIEWS_WORK)
+VIEW_CHECK_LIBS = $(foreach corner,$(VIEW_CORNERS),--libs $(corner) "$(VIEW_LIBS_$(corner))")
+VIEW_CHECK_SIGNOFF = --views $(VIEWS_DIR) --signoff $(VIEWS_SIGNOFF) --odb $(FINAL_DIR)/final.odb
+
+# Liberty of one corner, in a session of its own
+define VIEW_LIBERTY
+	VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_SPEF=$(abspath $(VIEWS_DIR))/pwmc_chip_$(1).spef \
+	  VIEW_SDC=$(abspath $(VIEWS_WORK))/func_model.sdc $(VIEW_SESSION) flow/views_liberty.tcl \
+	  > $(VIEWS_WORK)/liberty_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/liberty_$(1).log; exit 1; }
+
+endef
+
+.PHONY: views views-check views-signoff views-selftest
+
+# Build the views
+# A layout given on the command line (FINAL_DIR=...) is taken as it stands, so
+# the layout flow never starts for it.
+views: $(if $(filter command line,$(origin FINAL_DIR)),,final)
+	@for file in $(VIEW_INPUTS); do test -s $$file || { echo "views: FAIL, $$file is missing"; exit 1; }; done
+	rm -rf $(VIEWS_WORK) $(VIEWS_DIR)/pwmc_chip* $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/scan.sdc
+	mkdir -p $(VIEWS_WORK)
+	VIEW_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules $(VIEW_SESSION) flow/views.tcl \
+	  > $(VIEWS_WORK)/views.log 2>&1 || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
+	grep '^Views:' $(VIEWS_WORK)/views.log
+	grep -v '^ *set_driving_cell' constraints/func.sdc > $(VIEWS_WORK)/func_model.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call VIEW_LIBERTY,$(corner)))
 	cp $(FINAL_DIR)/final.gds $(VIEWS_DIR)/pwmc_chip.gds
-	cp $(FINAL_DIR)/final.v $(VIEWS_DIR)/pwmc_chip.v
 	cp constraints/func.sdc constraints/scan.sdc $(VIEWS_DIR)/
-	cp $(PNR_DIR)/scan_chains.txt $(VIEWS_DIR)/
-	@echo "views: $$(ls $(VIEWS_DIR) | tr '\n' ' ')"
+	$(VIEW_CHECK) scan-list --chains $(PNR_DIR)/scan_chains.txt --netlist $(VIEWS_DIR)/pwmc_chip.v \
+	  --out $(VIEWS_DIR)/pwmc_chip_scan_chains.txt
+	$(MAKE) --no-print-directory views-check
+	@echo "views: $$(ls $(VIEWS_DIR) | grep -v '^work$$' | tr '\n' ' ')"
+
+# Read back each view with the tool that uses it
+# The Liberty arcs start from an ideal clk edge, while the full chip sees the
+# board's driver at the clk pad. That costs up to 16 ps at the slow corner, so
+# 20 ps are allowed.
+views-check:
+	$(VIEW_CHECK) gds --gds $(VIEWS_DIR)/pwmc_chip.gds --final $(FINAL_DIR)/final.gds --die-def $(FINAL_DIR)/final.def
+	$(VIEW_CHECK) lef --lef $(VIEWS_DIR)/pwmc_chip.lef --tech-lef $(PLATFORM_HOME)/lef/sg13g2_tech.lef \
+	  --die-def $(FINAL_DIR)/final.def --pads 72 --tool "$(LAYOUT) -no_init -no_splash -exit"
+	$(VIEW_CHECK) timing --views $(VIEWS_DIR) $(VIEW_CHECK_LIBS)
+	$(VIEW_CHECK) liberty --views $(VIEWS_DIR) $(VIEW_CHECK_LIBS) --tolerance-ps 20
+	$(VIEW_CHECK) chains --list $(VIEWS_DIR)/pwmc_chip_scan_chains.txt --netlist $(VIEWS_DIR)/pwmc_chip.v
+
+# Views against a sign-off run of the same layout
+views-signoff:
+	$(VIEW_CHECK) gds --gds $(VIEWS_DIR)/pwmc_chip.gds --final $(FINAL_DIR)/final.gds --die-def $(FINAL_DIR)/final.def \
+	  --report $(VIEWS_SIGNOFF)/report.json
+	$(VIEW_CHECK) spef $(VIEW_CHECK_SIGNOFF) --tolerance 0.001
+	$(VIEW_CHECK) slacks $(VIEW_CHECK_SIGNOFF) --tolerance-ps 10
+
+# Each check on a bad input, where it must fail
+views-selftest:
+	$(VIEW_CHECK) --self-test gds --gds $(VIEWS_DIR)/pwmc_chip.gds --final $(FINAL_DIR)/final.gds \
+	  --die-def $(FINAL_DIR)/final.def
+	$(VIEW_CHECK) --self-test lef --lef $(VIEWS_DIR)/pwmc_chip.lef --tech-lef $(PLATFORM_HOME)/lef/sg13g2_tech.lef \
+	  --die-def $(FINAL_DIR)/final.def --pads 72 --tool "$(LAYOUT) -no_init -no_splash -exit"
+	$(VIEW_CHECK) --self-test liberty --views $(VIEWS_DIR) $(VIEW_CHECK_LIBS) --tolerance-ps 20
+	$(VIEW_CHECK) --self-test chains --list $(VIEWS_DIR)/pwmc_chip_scan_chains.txt --netlist $(VIEWS_DIR)/pwmc_chip.v
+	$(VIEW_CHECK) --self-test spef $(VIEW_CHECK_SIGNOFF) --tolerance 0.001
+	$(VIEW_CHECK) --self-test slacks $(VIEW_CHECK_SIGNOFF) $(VIEW_CHECK_LIBS) --tolerance-ps 10
+	@echo "views-selftest: every check failed on its bad input"
 
 # Whole sign-off from a clean checkout: the layout to GDS, the hand-off views,
 # the sign-off command and the project's own checks on the final layout
