@@ -79,3 +79,79 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Regions: $moved cells moved beside their loads or out of keep-outs, $joined joined the region where they stand"
+
+# Pull repair cells into the region of their neighbours
+# New cells of no group are placed outside every region, so a chain of buffers between a
+# memory pin and its data register stood beyond the next bank's region, 300 um away. Each
+# chain of buffers and inverters of no group whose outside neighbours among the core cells
+# all belong to one group goes to the centre of their pins and joins that group.
+proc repair_cell {inst} {
+  expr {[[$inst getMaster] isCore] && [$inst getGroup] eq "NULL" && ![$inst isFixed] &&
+        [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]}
+}
+
+proc signal_neighbours {inst} {
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend neighbours $other
+      }
+    }
+  }
+  return $neighbours
+}
+
+set pulled 0
+set seen [dict create]
+foreach start [$block getInsts] {
+  if {[dict exists $seen [$start getId]] || ![repair_cell $start]} {
+    continue
+  }
+
+  # Collect the chain and its outside neighbours
+  set chain {}
+  set outside {}
+  set queue [list $start]
+  dict set seen [$start getId] 1
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    lappend chain $inst
+    foreach iterm [signal_neighbours $inst] {
+      set other [$iterm getInst]
+      if {[repair_cell $other]} {
+        if {![dict exists $seen [$other getId]]} {
+          dict set seen [$other getId] 1
+          lappend queue $other
+        }
+      } elseif {[[$other getMaster] isCore]} {
+        lappend outside $iterm
+      }
+    }
+  }
+
+  # Join the one group of the outside neighbours
+  set groups [lsort -unique [lmap iterm $outside {[$iterm getInst] getGroup}]]
+  if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $outside {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $outside]}]
+  set y [expr {$sum_y / [llength $outside]}]
+  foreach inst $chain {
+    $inst setLocation $x $y
+    [lindex $groups 0] addInst $inst
+    incr pulled
+  }
+}
+puts "Regions: $pulled repair cells pulled into the region of their neighbours"
