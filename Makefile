@@ -197,11 +197,23 @@ FINAL_CHECKS = OWN_DB=$(FINAL_DIR)/final.def OWN_DEF=$(FINAL_DIR)/final.def OWN_
   OWN_CURRENTS="VDD=$(SIGNOFF_OUT)/ir/VDD.current.csv VSS=$(SIGNOFF_OUT)/ir/VSS.current.csv" \
   OWN_NOTE=build/signoff/bank_paths.rst
 
-.PHONY: signoff
+# The pad list is checked against the pinout and written beside the reports; doc-pads
+# writes the committed one.
+PAD_LIST = python3 flow/pad_list.py --def $(FINAL_DIR)/final.def --source "$(PAD_SOURCE)"
+PAD_SOURCE ?= the final layout of commit $(shell git rev-parse --short HEAD)
+
+.PHONY: signoff doc-pads
 signoff: synth final views
 	mkdir -p build/signoff
-	-signoff run $(CONFIG) -j 12 --out $(SIGNOFF_OUT); echo $$? > build/signoff/command.status
-	-$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS); echo $$? > build/signoff/own_checks.status
-	-$(MAKE) --no-print-directory own-checks-selftest $(FINAL_CHECKS); echo $$? > build/signoff/own_selftest.status
+	-signoff run $(CONFIG) -j 12 --record --out $(SIGNOFF_OUT); echo $$? > build/signoff/command.status
+	-{ $(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) && \
+	   $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DIR)/final.def && \
+	   $(PAD_LIST) --out build/signoff/pads.rst && \
+	   $(MAKE) --no-print-directory views-signoff; }; echo $$? > build/signoff/own_checks.status
+	-{ $(MAKE) --no-print-directory own-checks-selftest $(FINAL_CHECKS) && \
+	   $(MAKE) --no-print-directory views-selftest; }; echo $$? > build/signoff/own_selftest.status
 	@echo "signoff: command $$(cat build/signoff/command.status), own checks $$(cat build/signoff/own_checks.status), self-tests $$(cat build/signoff/own_selftest.status)"
 	@test "$$(cat build/signoff/command.status)$$(cat build/signoff/own_checks.status)$$(cat build/signoff/own_selftest.status)" = 000
+
+doc-pads: $(FINAL_DIR)/final.def
+	$(PAD_LIST) --out doc/pads.rst

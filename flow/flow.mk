@@ -86,12 +86,13 @@ place-report: place
 	  $(PNR_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  OPENROAD_EXE=$(shell command -v openroad)
 
-# Check the global placement, or the detailed one with CHECK_STAGE=3_place
+# Check the global placement, the detailed one with CHECK_STAGE=3_place, or any DEF with CHECK_DEF
 CHECK_STAGE ?= 3_3_place_gp
+CHECK_DEF ?= $(PNR_RESULTS)/$(CHECK_STAGE).def
 
 check-floorplan:
 	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --config $(LAYOUT_ROOT)/flow/config.mk \
-	  --def $(PNR_RESULTS)/$(CHECK_STAGE).def --netlist $(SYNTH_NETLIST) --chains $(PNR_DIR)/scan_chains.txt
+	  --def $(CHECK_DEF) --netlist $(SYNTH_NETLIST) --chains $(PNR_DIR)/scan_chains.txt
 
 # Layout flow from placement to GDS
 
