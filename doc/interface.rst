@@ -10,10 +10,12 @@ below where they apply.
 Pins
 ====
 
-The chip has 72 pads, 18 on each side. Signal pads sit in the middle of
-their side with supply pads around them. Positions count from the south
-end of the west and east sides and from the west end of the north and
-south sides.
+The chip has 72 pads, 18 on each side. On the west, north and south sides
+the signal pads sit in the middle with supply pads around them. The east
+side holds the 16 PWM pads, with one IO supply pair between the two groups
+of eight. Positions count from 0 at the south end of the west and east
+sides and at the west end of the north and south sides. The pad list gives
+the coordinates of every pad in the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +90,7 @@ south sides.
      - North 12
      - Out
      - sg13g2_IOPadOut4mA
-     - clk
+     - clk, at most 14.284 ns from the clk pad, read as a level
      - Interrupt, active low
    * - ``pwm_a[c]``, ``pwm_b[c]``
      - East 0 to 7 (c = 0 to 3), 10 to 17 (c = 4 to 7), a before b

@@ -42,7 +42,8 @@ Data moves from the west edge of the die to the east edge.
        ``hist_bank`` x4, ``coef_bank`` x4)
      - clk
      - 64-tap polyphase filter with 128 phases and linear interpolation
-       between adjacent phases, on four lanes that share eight SRAM banks.
+       between adjacent phases, on ``LANES`` lanes (three in this design)
+       that share eight SRAM banks.
    * - ``edge_path`` (``cubic_pred``, ``newton_solver``, ``requant``,
        ``edge_gen`` x16)
      - clk
@@ -138,8 +139,11 @@ Resets
 ======
 
 Each clock domain has its own reset, asserted asynchronously and released
-by a two-flop reset synchronizer (``pwmc_reset_sync``). In test mode the
-synchronizers are bypassed and ``rst_n`` drives every flop's reset.
+by a two-flop reset synchronizer (``pwmc_reset_sync``). The register file
+takes the pad reset through a synchronizer of its own on clk
+(``u_pad_rst_sync``), so no soft reset reaches it. In test mode the
+synchronizers are bypassed, the soft resets are blocked and ``rst_n``
+drives every flop's reset.
 
 .. list-table::
    :header-rows: 1
@@ -153,11 +157,12 @@ synchronizers are bypassed and ``rst_n`` drives every flop's reset.
        reset pulse registers and the ring pass-through register.
    * - Core soft reset
      - Register file, fixed-length pulse
-     - Every clk flop except the register file. See the register file
-       section for what it keeps.
+     - Every clk flop except the register file and its reset
+       synchronizer. See the register file section for what it keeps.
    * - Receiver soft reset
      - Register file, fixed-length pulse
-     - Every bclk flop (``tdm_rx``, the bclk side of ``sample_cdc``).
+     - Every bclk flop, all of them in ``tdm_rx``, which holds the frame
+       and its toggle for the crossing.
    * - Ring break
      - ``ring_sdi`` low for 64 ring clocks
      - The ring interface's frame logic. The pass-through register keeps
@@ -202,9 +207,9 @@ gives the derivation).
    * - Die
      - 2,326.08 x 2,332.26 um
    * - ``die_area_um2``
-     - 5,425,000 (sign-off's figure, 5.425e+06)
+     - 5,425,023, at most 5,425,100 by the locked limits
    * - ``core_area_um2``
-     - 2,580,200 (2.5802e+06)
+     - 2,580,168
 
 .. include:: units/frontend.rst
 

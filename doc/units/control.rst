@@ -96,7 +96,7 @@ For example, a write of 0x0001 to CONTROL in the first controller is the
 words 0x0041, 0x0000, 0x0001 and the check 0x9D7B.
 
 Hop count and broadcast
-^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Every controller decrements HOP, modulo 16, in every frame that it passes
 on. It does so bit by bit as the field goes through, with the borrow held
@@ -113,7 +113,7 @@ hop count. A read frame with BROADCAST set is taken by none and returns
 unanswered.
 
 Bursts
-^^^^^^
+~~~~~~
 
 Word k of a frame goes to the address in field 1 plus k. The coefficient data
 port fills the 16 addresses 0x0010 to 0x001F, so a burst of up to 16 words
@@ -125,7 +125,7 @@ and only then are its words handed to the register file, in order. A frame
 that fails the check or breaks off writes nothing.
 
 Check field
-^^^^^^^^^^^
+~~~~~~~~~~~
 
 The check field is a CRC over every data bit of the frame in line order,
 except the four HOP bits, which change on the way. Start and stop bits are
@@ -179,7 +179,7 @@ port advances its pointer. After a reply with LATE, IN_RESET or a failed
 check, write COEF_ADDR again before you repeat a coefficient read.
 
 Reply timing
-^^^^^^^^^^^^
+~~~~~~~~~~~~
 
 The controller hands one word at a time to the register file. Each word
 takes 3 ring clocks, and a coefficient word that has to be read from the
@@ -260,7 +260,7 @@ A frame cut after bit 39 is found broken at bit 54, bits 40 to 57 are the 18
 high bits, and the next frame can start at bit 58.
 
 Errors
-^^^^^^
+~~~~~~
 
 The controller that takes a frame sets RING_ERROR in its STATUS register
 when the frame:
@@ -327,7 +327,7 @@ table-loaded mark and the soft-reset pulse registers therefore keep their
 state through a core or receiver soft reset.
 
 Soft resets
-^^^^^^^^^^^
+~~~~~~~~~~~
 
 A write of 1 to a bit of SOFT_RESET starts a pulse on ``core_soft_reset`` or
 ``rx_soft_reset`` that lasts exactly 16 ``clk`` cycles. Each pulse comes from
@@ -336,7 +336,7 @@ causes cannot start it again and no decode glitch can reach a reset. A soft
 reset written over the ring is therefore never replayed.
 
 Coefficient loading
-^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~
 
 The coefficient port of the register map takes the 4096 coefficients in
 word order, four per word. The register file collects the first three
@@ -365,7 +365,7 @@ for ``coef_rd_done``. Coefficients 1 to 3 come from the same word. Reads and
 writes share the pointer and the word buffer.
 
 Interrupt
-^^^^^^^^^
+~~~~~~~~~
 
 ``irq_n`` is low while any STATUS bit is set whose IRQ_ENABLE bit is set. It
 comes from a register and follows a change of STATUS or IRQ_ENABLE one

@@ -63,6 +63,12 @@ about 14 um between neighbours. The gaps are closed with I/O
 fillers, which keeps supply pads from abutting. A 70 um bond pad is placed
 outside every pad, inside the seal ring.
 
+The pad list gives every pad's cell, net, drive and position in the final
+layout. ``flow/pad_list.py`` writes it from the final DEF and stops if the
+ring does not follow the pinout: the signal pads on their sides, 18 pads a
+side, 8 core and 9 IO supply pairs on the west, north and south sides, and
+one IO pair between the two groups of PWM pads.
+
 The scan inputs drive nothing until the chains are stitched, so
 synthesis must keep their pads (the synthesis script marks every
 ``u_pad_*`` instance as kept).
@@ -551,7 +557,8 @@ extracted afresh.
    * - Worst hold slack, fast corner, ``func``
      - +0.034 ns
    * - Hold and removal, ``scan``
-     - pass at every corner (worst hold +0.026 ns, typical)
+     - pass at every corner (worst +0.026 ns, the removal of ``rst_n`` at
+       the typical corner)
    * - Clock latency and skew of ``clk``, slow corner
      - 2.47 ns mean, 1.34 ns skew (sign-off's figures)
    * - Latest register against the mean, ``scan``
