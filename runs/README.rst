@@ -243,3 +243,53 @@ buffers and repairs.
      - 0
      - 2.580
      - 16-reset-chain-leaves-fill.rst
+   * - 17a wire file of the flow
+     - d091950
+     - No layout: run 16's database timed again
+     - +0.052 (flow, extracted)
+     - 0
+     - +0.037 (flow, extracted)
+     - n/a
+     - n/a
+     - 2.580
+     - 17a-wire-rc.rst
+   * - 17b regions lifted for the trees
+     - d091950 with the tree change
+     - ECO, sign-off timing
+     - -1.286 (scan hop)
+     - -1.286
+     - +0.080
+     - not kept
+     - not run
+     - 2.580
+     - 17b-tree-regions.rst
+   * - 17c receiver and ring apart on the chains
+     - 71f819b
+     - ECO, sign-off timing
+     - +0.402
+     - 0
+     - +0.079
+     - not kept
+     - not run
+     - 2.580
+     - 17b-tree-regions.rst
+   * - 17d repair cells into their region (single cells)
+     - 71f819b with a first pull rule
+     - ECO, sign-off timing
+     - +0.167
+     - 0
+     - +0.079
+     - not kept
+     - not run
+     - 2.580
+     - 17b-tree-regions.rst
+   * - 17 repair chains into their region (final)
+     - 25c273f, rebuilt from a clean checkout at c287748
+     - GDS, whole sign-off
+     - +0.557
+     - 0
+     - +0.077
+     - 0 tracks
+     - see record
+     - 2.580
+     - 17-closing-signoff.rst

@@ -257,8 +257,13 @@ bound by 3.1 ns (run 13); without a chain, removal in the scan mode missed by
 Repair leaves the ``scan_en`` net alone until then. It then reaches every
 SCE pin, the clock gates' test enables among them, through a tree of
 sg13g2_buf_4 built by location, with at most eight loads a buffer.
-The chain order is written to ``scan_chains.txt`` in the build folder, a
-line for each flop (chain, position from the scan input, instance).
+A receiver flop and a ring interface flop never follow each other on a
+chain. The functional mode times each hop of a chain between its flops'
+clocks, and bclk and ring_clk share no signal and have no bound, so the
+stitch puts a clk flop between the two; a hop to or from clk keeps the
+crossings' bound of one core period. The chain order is written to
+``scan_chains.txt`` in the build folder, a line for each flop (chain,
+position from the scan input, instance).
 
 Routing layers
 --------------
@@ -279,6 +284,15 @@ The memories' clock pins are taken off the clock net before the tree is
 built, so the tree reaches the registers alone. Its leaves drive at most
 eight clock pins, the fanout limit of the cell library, and no distance
 between buffers is given, since 100 um gave a tree of 38 levels.
+
+The placement regions are lifted while each tree is built and put back
+afterwards, and the tree's cells join the region where they stand. The tree
+builder places its cells only where they may legally stand, and a region
+admits only its group, so with the regions in place the leaves of the bank
+registers stood past the next bank's band, 270 to 630 um from their
+registers, and the tree had 659 ps of skew (run 16). With the regions
+lifted its skew is about 100 ps. The stage reports the leaf that stands
+farthest from the centre of its registers.
 
 After the first tree, timing is repaired with cell moves allowed, which
 pulls the registers of late paths together. The tree is then built again
@@ -315,11 +329,28 @@ overflow. Antennas are repaired after the global route and again after
 detailed routing, which also places the fill cells (without decap cells,
 which break the Metal1 spacing next to some cells).
 
+Every stage estimates wires with ``flow/layer_rc.tcl`` instead of the
+platform's file, which gives each via 2 ohm where the technology LEF gives
+20 and leaves that value in the database for the extraction. The file holds
+the technology LEF's resistance for every metal and cut layer and a
+capacitance per layer fitted to sign-off's extraction of run 16, scaled by
+1.12 at the slow corner and 0.88 at the fast one. ``flow/fit_layer_rc.py``
+writes it from a routed DEF and sign-off's typical SPEF.
+
+Repair places each new cell outside every region, since only the region's
+group may stand there. Before each detailed placement, a chain of buffers
+and inverters of no group whose neighbours all belong to one region
+therefore goes to the centre of their pins and joins that region, and the
+memory pin buffers are inserted with the regions lifted. Without this, a
+chain from a memory output of C3 to its data register stood 300 um away.
+
 The ECO stage times the routed wires as sign-off does. Note that the
 router's extraction reaches the timer only through a SPEF file, so the stage
 writes one and reads it back, once for each corner, with the capacitance
 scaled by 1.12 at the slow corner (maximum RC) and by 0.88 at the fast one
-(minimum RC). Nets to the bond pads are left out of these files, because the
+(minimum RC). On run 16's database its worst setup, hold and clock slew
+then came within 5 ps, 3 ps and 2.7 ps of the same timing on sign-off's
+SPEF. Nets to the bond pads are left out of these files, because the
 extraction gives the pad metal of each input pad 1.5 pF that sign-off does
 not see. The stage then buffers every memory pin over its slew or
 capacitance limit and reads its SPEF files back, because the pin buffers
@@ -329,20 +360,12 @@ the new cells and reroutes every net whose pins changed. A layout that keeps
 the setup margin, meets hold and every limit is left as it is. ``repair_design`` is not called here, because
 on extracted wires it strung buffers along the reset tree. A driver that the
 new wires still leave over its slew or capacitance limit then takes the next
-drive strength, as does a clock leaf whose registers see more than 0.165 ns
+drive strength, as does a clock leaf whose registers see more than 0.2 ns
 of clock slew at the slow corner (``CLOCK_PIN_SLEW``), and their nets are
-routed once more. Sign-off allows 150 ps at the typical corner, and this
-stage's figure keeps a margin against sign-off's extraction. A leaf that is
-already the strongest buffer (sg13g2_buf_16) and whose wire adds more than
-0.02 ns to the slew at one of its clock pins (``CLOCK_WIRE_SLEW``) moves to
-the centre of its pins instead, and hold is repaired once more if the moved
-leaves break it. Before this step, ten such leaves of run 16 stood in two
-rows, at y = 1,530.9 and 797.6 um, 270 to 630 um (along x plus along y)
-from the centre of their registers; why the tree stage left them there was
-not found. Sign-off's extraction gives the nets of the routed chip a median
-of about four times the resistance of this stage's, by the project's own
-comparison of the two SPEF files: five clock pins of bank C0 read 151.2 ps
-at the typical corner there, and 0.136 ns at the slow corner here.
+routed once more. Sign-off allows 150 ps at the typical corner; on run 16
+the worst clock pin read 172 ps at the slow corner and 109 ps at the typical
+one, so 0.2 ns at the slow corner keeps a margin. Hold is repaired once
+more if the stronger leaves break it.
 
 Power grid straps
 -----------------
