@@ -1,5 +1,5 @@
 Wire resistance and capacitance of the flow
-==========================================
+===========================================
 
 The ECO's own extraction gave about a quarter of sign-off's wire
 resistance. Runs 11 to 15 worked round that with scaled copies of its SPEF,

@@ -284,12 +284,12 @@ buffers and repairs.
      - 2.580
      - 17b-tree-regions.rst
    * - 17 repair chains into their region (final)
-     - 25c273f, rebuilt from a clean checkout at c287748
+     - 25c273f; closing run from a clean checkout of 143a72b
      - GDS, whole sign-off
      - +0.557
      - 0
      - +0.077
      - 0 tracks
-     - see record
+     - 0
      - 2.580
      - 17-closing-signoff.rst
