@@ -30,7 +30,7 @@ second.
        reason. The lane count follows the cell counts of both values, and
        the design has three lanes.
      - Filter unit bench at three and four lanes, every output and cycle against the model; the crossbar's one-request assertion, on in every chip run (``workload``).
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - R2
      - Over-range input inverts the output: at x = 1.02 a fall clamped to
        the far end leaves the leg low for the half where it must be high,
@@ -40,7 +40,7 @@ second.
        Ticks are clamped into their own half, error registers are limited
        after a clamp, and ticks that meet make no pulse.
      - Chip run ``latency``: DC at +-1.0, +-0.995 and beyond the carrier, full-scale sines and squares, each leg against the model; the edge generators' tick assertion; edge path unit bench.
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - R3
      - The latency first defined per frame sync cannot pass: no edge
        belongs to one frame sync, the requantizer scatters single edges
@@ -49,7 +49,7 @@ second.
      - Latency is the input-to-PWM delay fitted at the pins over many
        edges. The position has 16 bits below the sample index.
      - ``FIGURE latency_spread_cycles`` of the ``workload`` run (0.305) and of the ``latency`` run at 48 and 96 kHz with restarts and a frame sync moved by 2.498 ns (0.445).
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - R4
      - A reset of one side of a handshake makes a false transfer, and a
        core soft reset written over the ring is replayed after the reset.
@@ -59,7 +59,7 @@ second.
        resets are fixed pulses held by registers that only the pad reset
        clears.
      - Chip run ``resets``: receiver soft resets at odd and even frames and three bit positions, core soft resets at 12 offsets, with reads in the first frame after each.
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - R5
      - Nothing stops the core on missing input: unknown SRAM data after
        reset, replayed audio when bclk stops, a 140,000-cycle period when
@@ -69,7 +69,7 @@ second.
        sync, and the pads carry the mute pattern until relock, a loaded
        table and a full history.
      - Chip run ``workload`` from unwritten memories (also in the four-state simulator); ``latency`` stops bclk for 1 ms; ``resets`` lets the lock time out.
-     - chip runs passed in run 16; the four-state run not checked
+     - chip runs and the four-state run passed in the closing run (run 17)
    * - R6
      - A coefficient table in word order has zero runs far over 64 bits,
        so a broadcast load looks like a ring break.
@@ -81,7 +81,7 @@ second.
        that fails its check or ends early writes nothing. The pass-through
        register is cleared by the pad reset only.
      - Chip run ``ring``: the real table's zero runs in broadcast bursts read back, cut frames at 9 bit positions, failed checks, breaks with the shortest preamble; control unit bench with three controllers and a full broadcast load.
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - R7
      - PWM hold at the pads fails if the output delay has one value, and
        a 4 mA pad takes 8.6 ns into 10 pF.
@@ -89,7 +89,7 @@ second.
      - Output delay -4.858 ns max and 0 ns min, 16 mA pads, outside pins
        listed as macro pins for the 10 pF load.
      - ``signoff run --only timing``: setup at slow and output hold at fast on ``pwm_*``.
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - R8
      - The table load fills the workload run, so power would be judged at
        a fifth of the operating current.
@@ -97,7 +97,7 @@ second.
      - The bench prints ``steady_start_ns`` and the power window starts
        there. Only audio runs load the whole table.
      - ``FIGURE steady_start_ns`` of the ``workload`` run, the start of sign-off's power window.
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - R9
      - At full scale a pad's pulse is under a tick and shows no
        transition, so a 0 dBFS workload counts 30 edges.
@@ -105,7 +105,7 @@ second.
      - The workload runs at -6 dBFS, and an edge counts when it matches
        the bit-exact model.
      - ``FIGURE edges_per_carrier`` of the ``workload`` run (32).
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - R10
      - The p = 127 wrap picks the wrong tap in the upper half of the
        prototype.
@@ -114,21 +114,21 @@ second.
        lower folded tap, tap 31's own word, tap 63's zero partner) are
        stated.
      - Filter unit bench: an impulse through all 128 phases in both halves, with p = 127 at taps 31, 35 and 63.
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - R11
      - Mute or fault release at any cycle makes runt pulses.
      - Minor
      - Mute, unmute and fault release act at the carrier trough for all
        legs. Fault assertion acts at once.
      - Chip run ``latency``: ``mute_n`` and ``fault_n`` asserted and released at 16 offsets, the first pulse after release whole; edge path unit bench.
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - R12
      - The SRAM inputs miss hold against registers beside their pins.
      - Minor
      - The macro clock pins are clocked about 0.5 ns ahead of the bank
        registers, and the rest is repaired with delay cells.
      - ``signoff run --only timing``: hold into every macro input at slow and fast after the tree; hold cells counted in the run records.
-     - hold passed in run 16; the run 16 record gives no hold cell count
+     - hold passed in the closing run (run 17); hold cells not counted
    * - S1
      - A leg at its rail makes a one-tick pulse in every period, because
        a rise clamped to the end of the first half (191) and a fall
@@ -138,7 +138,7 @@ second.
        second. Equal ticks make no pulse, and 384 followed by 0 makes no
        edge.
      - Chip run ``latency``: with the filter's DC gain raised above one, no leg beyond the carrier switches in 32 periods.
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - S2
      - Mute ends while the filter window still covers history words never
        written since relock, and the predictor starts from zeros.
@@ -146,7 +146,7 @@ second.
      - The mute pattern stays until 128 new samples have arrived since
        lock and every channel's predictor holds four outputs.
      - Chip run ``workload``: the pads keep the mute pattern until 128 frames after lock, from unwritten memories.
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - S3
      - A rate increase without a gap (48 to 96 kHz) never unlocks the
        rate tracker, and the read position falls behind the input.
@@ -154,7 +154,7 @@ second.
      - The tracker also unlocks when a measured period differs from the
        filtered one by more than 1/32.
      - Chip run ``latency``: a jump from 48 to 96 kHz with no gap unlocks and mutes; front end unit bench.
-     - passed in run 16
+     - passed in the closing run (run 17)
    * - S4
      - A break resets the ring interface, its toggle falls, and the core
        can see the toggle before the reset copy and take a false write.
@@ -163,4 +163,4 @@ second.
        sender's reset copy, so the reset always masks the change it
        causes.
      - Chip run ``ring``: a break right after a three-word burst (odd number of writes) makes no write; front end and control unit benches.
-     - passed in run 16
+     - passed in the closing run (run 17)

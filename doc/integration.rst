@@ -251,13 +251,13 @@ the corner voltages.
 
    * - Rail
      - Limit
-     - Measured in run 16 (replace with the closing run)
+     - Closing run (run 17)
    * - VDD
      - 3%
-     - 0.483%
+     - 0.385%
    * - VSS
      - 3%
-     - 0.592%
+     - 0.443%
 
 Test mode and scan
 ==================

@@ -466,7 +466,11 @@ layers lie within Metal1 to Metal5.
 Results at placement
 --------------------
 
-.. list-table:: Current netlist, LANES = 3
+These figures are from run 03, the first placement of the netlist with
+three lanes, with the platform's wire estimates. They were not taken again
+on the closing layout, whose routed figures follow below.
+
+.. list-table:: Run 03, netlist with LANES = 3
    :header-rows: 1
 
    * - Figure
@@ -503,7 +507,7 @@ Each bank's read path passes the request register beside the macro (edge
 and the crossbar return at the centre (edge 4). The table gives each macro's origin and the worst setup
 slack of the hops that end at edges 1, 3 and 4, at the slow corner.
 
-.. list-table:: Banks and their read paths at placement
+.. list-table:: Banks and their read paths at placement, run 03
    :header-rows: 1
 
    * - Bank
@@ -565,44 +569,40 @@ models.
 Results of the routed layout
 ----------------------------
 
-The table gives the sign-off figures of run 16, the last routed layout,
-which ``make final`` rebuilds with the scripts as they stand. Sign-off ran
-every check on it, in both modes at all three corners, with parasitics
-extracted afresh.
+The table gives the sign-off figures of run 17, the closing run, which
+``make signoff`` rebuilt from a clean checkout. Sign-off ran every check on
+it, in both modes at all three corners, with parasitics extracted afresh.
 
-.. list-table:: Run 16, netlist with LANES = 3
+.. list-table:: Run 17, netlist with LANES = 3
    :header-rows: 1
 
    * - Figure
      - Value
    * - Worst setup slack in ``clk``, slow corner, ``func``
-     - +0.258 ns; recovery passes
-   * - Worst hold slack, fast corner, ``func``
-     - +0.034 ns
-   * - Hold and removal, ``scan``
-     - pass at every corner (worst +0.026 ns, the removal of ``rst_n`` at
-       the typical corner)
+     - +0.557 ns; recovery passes
+   * - Worst hold slack, both modes
+     - +0.077 ns, fast corner
    * - Clock latency and skew of ``clk``, slow corner
-     - 2.47 ns mean, 1.34 ns skew (sign-off's figures)
-   * - Latest register against the mean, ``scan``
-     - 1.116 ns (3% of 40 ns allowed with macros)
+     - 2.02 ns, 0.141 ns skew (sign-off's figures)
+   * - Latest port register against the mean
+     - 0.076 ns
    * - Worst clock pin slew, typical corner
-     - 109.0 ps
+     - 55.3 ps
    * - Core pins over slew or capacitance limits
      - 0
-   * - Memory clock lead, each bank, at the clock tree stage
-     - 0.32 to 0.88 ns in run 15 (placement parasitics); not read again
+   * - Memory clock lead, slow corner, extracted
+     - 0.545 ns on average (the project's clock report); 0.40 to 0.68 ns
+       across the banks at the clock tree stage
    * - Utilization with trees, hold cells and repairs
-     - 57.4%
+     - 57.7%
    * - Global routing after repair
-     - 42 tracks over the reduced capacity on 39 gcell edges, all with
-       free tracks
+     - no overflow
    * - Detailed routing
      - 0 violations, 0 antenna violations
    * - Static drop, supply pads as sources
-     - 0.483% on VDD, 0.592% on VSS
+     - 0.385% on VDD, 0.443% on VSS
    * - Power, workload's steady window, typical corner
-     - 72.93 mW
+     - 71.39 mW
 
-``runs/signoff-run16.rst`` gives the checks one by one, DRC and LVS
+``runs/17-closing-signoff.rst`` gives the checks one by one, DRC and LVS
 included.

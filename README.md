@@ -11,51 +11,64 @@ PWM pads (BD modulation, two legs for each external full bridge).
 Configuration and the coefficient table arrive over a daisy-chained
 register ring.
 
-![Routed chip, run 16](doc/layout.png)
+![Routed chip, run 17](doc/layout.png)
 
-The routed chip (run 16, commit d49482f): eight SRAM banks in two tiers along the
+The routed chip (run 17, commit 143a72b): eight SRAM banks in two tiers along the
 north and south edges with their pins toward the centre, the crossbar and
 lanes in the middle, TDM pads on the west and PWM pads on the east.
 
+Release 1.0. The release notes give what it holds, its verdict and its
+known misses.
+
 ## Targets and results
 
-The figures come from the whole sign-off run of run 16's layout (commit
-d49482f, `runs/16-reset-chain-leaves-fill.rst` and
-`runs/signoff-run16.rst`), in both modes at all three corners, and from the
-project's own checks on the same layout. That run ended
+The figures come from the closing run (`runs/17-closing-signoff.rst`): one
+`make signoff` from a clean checkout of commit 143a72b with an empty build
+folder, which rebuilt synthesis, the layout, fill and GDS and the hand-off
+views, ran the whole sign-off with the locked limits compared
+(`--record`, `runs/signoff.csv`) in both modes at all three corners, and
+the project's own checks. Sign-off ended
 `SIGNOFF OPEN pwmc (not signed off): 27 passed; open: mutants, routing`.
 **The chip is not signed off**: every other check passes, and the two open
 items stand in `signoff/pending` with their figures, so sign-off ends
 SIGNOFF OPEN, not SIGNOFF PASS.
 
-| Target (specification) | Required | Run 16 (d49482f) | Status |
+| Target (specification) | Required | Run 17 (143a72b) | Status |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV, 200 ps setup uncertainty | 140 MHz (7.142 ns) | setup +0.258 ns; recovery passes | met |
-| Hold at the fast corner, 50 ps uncertainty | >= 0 | +0.034 ns (`func`, fast); +0.026 ns worst of both modes (`scan`, typical) | met |
-| Scan shift at 25 MHz on the clk pad | >= 0 | setup +16.14 ns; hold and removal pass, `rst_n` included | met |
+| Core clock at the slow corner, 5% OCV, 200 ps setup uncertainty | 140 MHz (7.142 ns) | setup +0.557 ns; recovery passes | met |
+| Hold at the fast corner, 50 ps uncertainty | >= 0 | +0.077 ns, worst of both modes (`func` and `scan`, fast) | met |
+| Scan shift at 25 MHz on the clk pad | >= 0 | setup +16.78 ns; hold and removal pass, `rst_n` included | met |
 | BCLK 24.576 MHz, ring clock 12.5 MHz, asynchronous | every crossing bounded | crossings (500) and constrained pass | met |
 | TDM input delay to BCLK | 18 ns max, 2 ns min | sdc passes | met |
 | Ring input and output delay | 35 ns | sdc passes | met |
 | PWM clock-to-out from the clk pad into 10 pF | <= 12 ns | met (output delay -4.858 ns) | met |
-| Clock slew (typical) and port skew | 150 ps; 2%/3% of the period | 109.0 ps; port skew 1.116 ns in `scan` (3% of 40 ns with macros) | met |
+| Clock slew (typical) and port skew | 150 ps; 2%/3% of the period | 55.3 ps; port skew 0.076 ns | met |
 | Slew, capacitance, fanout | Liberty limits | electrical passes, no pin over | met |
-| Bank read, every bank to every lane | 5 cycles | 5 registers deep for every bank, no negative slack (`doc/floorplan_note.rst`) | met |
-| Near-square core at 52% utilization | 52% | 51.96%, 1,606.08 x 1,606.50 um | met |
-| 72 pads, 18 a side, pinout | as specified | `scripts/check_floorplan.py` passes | met |
+| Bank read, every bank to every lane | 5 cycles | 5 registers deep for every bank, worst hop +1.01 ns from a macro clock to its data (floorplan note) | met |
+| Near-square core at 52% utilization | 52% | 51.96%, 1,606.08 x 1,606.50 um; die 5,425,023 um2 (at most 5,425,100) | met |
+| 72 pads, 18 a side, pinout | as specified | `scripts/check_floorplan.py` and `flow/pad_list.py` pass | met |
 | Signal routing on Metal1 to Metal5 | Metal5 at most | every wire on Metal1 to Metal5 (`scripts/routing_layers.py`) | met, sign-off item open (tool) |
-| Static IR drop per rail | <= 3% | 0.483% on VDD, 0.592% on VSS, with the supply pads as sources | met |
-| Grid within DC current limits | every element | every element of sign-off's grid model within its limit, worst 54.2% (a Metal1 rail), by `scripts/current_density.py` | met |
+| Static IR drop per rail | <= 3% | 0.385% on VDD, 0.443% on VSS, with the supply pads as sources | met |
+| Grid within DC current limits | every element | every element of sign-off's grid model within its limit, worst 18.7% (a TopMetal2 pad pin), by `scripts/current_density.py` | met |
 | GDS with seal ring and fill, DRC and LVS | clean | DRC (3 of 3) and LVS (24 of 24) pass (the kit's extra rules left out, as at a release) | met |
-| Power in the workload's steady window | reported | 72.93 mW at the typical corner | reported |
+| Power in the workload's steady window | reported | 71.39 mW at the typical corner | reported |
 | Throughput at 192 kHz | 32 edges per carrier | 32 (RTL bench) | met |
 | Fixed latency, spread over restarts | <= 1 cycle | 0.305 at 192 kHz, 0.445 at 48 and 96 kHz (RTL bench) | met |
-| Size | about 31,000 cells | 37,294 synthesized with three lanes; planned size corrected | met as corrected |
+| Size | about 31,000 cells | 37,294 synthesized with three lanes (planned size, see below) | met as planned |
 | Coverage | 90% lines and branches | 100% and 100% | met |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | open |
 | Gate-level simulation | every run, every start | every run passes on the synthesized and the final netlist, from three random starts and all ones | met |
 
-The locked limits give a planned size of 62,000 cells, twice the
-specification's 31,000. The size check passes against either.
+The specification's first estimate was about 31,000 cells. The planned
+size is about 37,300 cells with three filter lanes, the count that fixed
+the outline at RTL freeze, and the synthesized netlist has 37,294. The
+locked limits' 62,000 cells is a ceiling, twice the first estimate, and
+sign-off holds the synthesized count to 1.5 times it.
+
+Clock tree figures of the same run, sign-off's unless named: clk latency
+2.02 ns and skew 0.141 ns at the slow corner; the registers' clock pins
+span 2.074 to 2.217 ns, while the memories' clock pins arrive 0.545 ns
+earlier on average (0.5 ns designed, the project's clock report).
 
 ## What is closed and what is open
 
@@ -66,24 +79,28 @@ and branch coverage; constraints for both modes; a floorplan at 52%
 utilization that passes the project's floorplan and scan check; a routed,
 sealed and filled layout that passes sign-off's timing in both modes at all
 corners, its electrical, clock, crossing, equivalence, RTL comparison,
-gate-level, antenna, grid, power and drop checks, and LVS; the scan shift
-through all three chains, the four-state run of the final netlist, the
-bank read paths and the grid's current densities by the project's own
-checks.
+gate-level, antenna, grid, power and drop checks, DRC and LVS; the scan
+shift through all three chains, the four-state run of the RTL and of the
+final netlist, the bank read paths, the routing layers, the grid's current
+densities and the pad ring against the pinout by the project's own checks;
+the hand-off views, each read back by the tool that uses it.
 
-Open: one mutant short of the bar (25 of 30; four of the five survivors
-change no pin, by reading the RTL), and the top-layer item, where sign-off
-counts the bond pads of the pad ring as routing above Metal5
-(`tool:`, with `scripts/routing_layers.py` standing in).
+Open: one mutant short of the bar (25 of 30). Each of the five survivors
+was proved to change no output by a module-level proof of the project's own,
+where sign-off's proof stops after 20 s of CPU on this design; the pending
+row gives the three attempts. And the top-layer item, where sign-off counts
+the bond pads of the pad ring as routing above Metal5 (`tool:`, with
+`scripts/routing_layers.py` standing in).
 
-Weaknesses that pass today but leave little room: the clk tree's skew is
-1.34 ns at the slow corner (sign-off's figure), and its port registers in
-the scan mode lie up to 1.116 ns from the mean against the 1.2 ns allowed;
-the tree stage had left ten leaves 270 to 630 um from their registers,
-which the ECO now moves, for a cause not yet found; the ECO's own
-extraction gives about a quarter of sign-off's wire resistance; and the
-lowest 800 um window of Metal2 holds 25.76% against the 25% needed, by
-the project's own count. The kit's extra DRC rules were not run.
+Weaknesses: the memory clock lead spreads from 0.40 to 0.68 ns across the
+banks at the tree stage, on estimated wires, about the designed 0.5 ns; the
+flow's estimates before routing use per-layer capacitance fitted on run 16
+(15.6% mean error per net), and read setup worse than the routed wires;
+the ECO's hold repair after sizing up clock leaves has not run on a case
+that needs it; the lowest 800 um window of Metal2 holds 26.08% against the
+25% needed, by the project's own count; the current density fell from a
+worst of 54.2% (run 16) to 18.7% without the cause being traced. The kit's
+extra DRC rules were not run.
 
 The chip is one flat level with no hardened partition, so sign-off's own
 timing of the whole layout is its flat timing, and the project has no
@@ -105,7 +122,7 @@ states.
 | `flow/` | Floorplan, pad ring, macros, power grid, scan, placement, clock tree, routing and GDS scripts |
 | `scripts/` | The project's own checks that sign-off does not make |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
-| `doc/` | Specification, interface description, design review record |
+| `doc/` | Specification, interface description, integration notes, pad list, floorplan note, design review record, release notes |
 | `runs/` | Table and records of the layout runs |
 | `tools/` | Everything that names the team's synthesis, layout, simulation and equivalence tools |
 
@@ -124,8 +141,10 @@ with `tool:`, and `scripts/routing_layers.py` stands in.
 | `make ci` | The test command: sign-off's function checks on the RTL, the vectors held to their generator, synthesis, placement through global placement with the flow's checks, the floorplan check, equivalence of the placed netlist and sign-off's early constraint checks |
 | `make unit` | The four unit benches |
 | `make synth`, `make place` | Synthesis and placement |
-| `make signoff` | Everything from a clean checkout to GDS, the hand-off views, then the whole sign-off and the project's own checks |
-| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist, constraints and scan chain list in `build/views/` |
+| `make signoff` | Everything from a clean checkout to GDS, the hand-off views, then the whole sign-off with `--record` and the project's own checks with their self-tests |
+| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists, constraints and scan chain list in `build/views/`, each read back (`views-check`) |
+| `make views-signoff`, `make views-selftest` | The views against a sign-off run of the same layout, and each read-back on a bad input |
+| `make doc-pads` | The pad list, `doc/pads.rst`, from the final DEF, checked against the pinout |
 | `make doc-picture` | The small picture of the routed chip above, `doc/layout.png`, from the final DEF |
 
 The test command that CI runs is `make ci`.
