@@ -126,6 +126,8 @@ states.
 | `runs/` | Table and records of the layout runs |
 | `tools/` | Everything that names the team's synthesis, layout, simulation and equivalence tools |
 
+The house rules for changes to the repository are in `DEVELOPERS.md`.
+
 ## Building
 
 You need the tools that `tools/README.rst` lists (synthesis, layout,
