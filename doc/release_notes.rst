@@ -34,8 +34,10 @@ Verdict
 The closing run's whole sign-off ended
 ``SIGNOFF OPEN pwmc (not signed off): 27 passed; open: mutants, routing``.
 The release run on the same layout (``signoff run signoff/pwmc.toml
---release``) ended as the record of the closing run gives, with the
-reason for each item that keeps it from SIGNOFF PASS.
+--release``), under which nothing may be open, ended
+``SIGNOFF FAIL pwmc (not signed off): 28 passed; failed: mutants, routing``.
+The two failed items are the known misses below; every other check passed,
+the record of the closing run's figures included.
 
 Known misses
 ============

@@ -142,8 +142,8 @@ top-layer item, where sign-off counts the bond pads as routing above
 Metal5, and the mutants, whose five survivors change no output but are
 not decided by sign-off's proof. The record item compared the figures with
 ``runs/signoff.csv`` of that commit, which still held run 16's; the
-release commit holds run 17's. Its second release run is recorded in
-``runs/17-release.rst``.
+next commit holds run 17's. The second release run, which passed the
+record check, is recorded in ``runs/17-release.rst``.
 
 Not done: the kit's extra DRC rules; the ECO's hold repair after stronger
 clock leaves, which no run needed.

@@ -18,7 +18,9 @@ north and south edges with their pins toward the centre, the crossbar and
 lanes in the middle, TDM pads on the west and PWM pads on the east.
 
 Release 1.0. The release notes give what it holds, its verdict and its
-known misses.
+known misses. Its release run (`signoff run --release`, `runs/17-release.rst`)
+ended `SIGNOFF FAIL pwmc (not signed off): 28 passed; failed: mutants,
+routing`: at a release the two open items below fail.
 
 ## Targets and results
 
