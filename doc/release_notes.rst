@@ -76,6 +76,10 @@ Weaknesses
 * The worst element of the supply grid carries 18.7% of its DC current
   limit, where run 16 read 54.2% on a Metal1 rail; the cause of the
   difference was not traced.
+* The tester inputs' delay chains are not held beside their pads.
+  Placement puts them where timing puts them, 240 to 1,150 um from the
+  pad, and the pull of repair chains into regions can carry one into the
+  region of its loads. Sign-off's timing passes with them where they are.
 * The kit's extra DRC rules were not run.
 * The Liberty views hold late arcs of the functional mode only, with no
   scan mode and no hold arcs.

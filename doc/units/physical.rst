@@ -244,7 +244,7 @@ with no minimum delay, while the clock reaches the flops 2.2 to 2.9 ns later
 at the slow corner. Each tester input pad (``TEST_INPUT_PADS``: ``mute_n``,
 ``fault_n``, ``scan_en``, ``scan_in``, ``tdm_fsync``, ``tdm_sd`` and
 ``ring_sdi``) therefore drives its loads through a chain of five
-sg13g2_dlygate4sd3_1 right behind the pad. The chain holds every load of the
+sg13g2_dlygate4sd3_1 between the pad and all of its loads. The chain holds every load of the
 input at once, where hold repair would pad each load on its own. Without the
 chains, hold failed by up to 2.4 ns at 2,077 endpoints.
 ``rst_n`` (``RESET_INPUT_PAD``) also has a bound of one core period in the
@@ -253,7 +253,11 @@ functional mode, from its pad to the reset synchronizers, which stand about
 sg13g2_buf_16 that drives the net, so that no delay cell drives the long
 wire. Five cells with the last one driving the wire missed the functional
 bound by 3.1 ns (run 13); without a chain, removal in the scan mode missed by
-1.08 ns at the slow corner and hold by 0.51 ns (run 15).
+1.08 ns at the slow corner and hold by 0.51 ns (run 15). Placement puts the
+chains' cells where timing puts them, not beside the pads: in run 17 the
+farthest cell of a chain stood 240 to 1,150 um from its pad, and the
+regions' pull of repair chains can carry a chain whose loads all lie in one
+region into that region.
 Repair leaves the ``scan_en`` net alone until then. It then reaches every
 SCE pin, the clock gates' test enables among them, through a tree of
 sg13g2_buf_4 built by location, with at most eight loads a buffer.
