@@ -185,7 +185,7 @@ def check_timing(args):
             print(f"Timing: {mode} at {corner}, {netlist.name} with {spef.name} and {sdc.name}", flush=True)
             lines = run_tool(["sta", "-no_init", "-threads", str(args.threads), "-exit"], "views_timing.tcl",
                              Path(args.work) / f"timing_{mode}_{corner}.log",
-                             VIEW_LIBS=" ".join(libs[corner]), VIEW_NETLIST=netlist.resolve(),
+                             VIEW_LIBS=" ".join(libs[corner]), VIEW_NETLIST=netlist.resolve(), VIEW_TOP="pwmc_chip",
                              VIEW_SDC=sdc.resolve(), VIEW_SPEF=spef.resolve())
             slacks = {line[0]: number(line[1], f"{mode} {corner} {line[0]}") for line in lines
                       if line[0] in ("setup", "hold")}
@@ -243,9 +243,9 @@ def check_liberty(args):
         board = work / f"board_{corner}.v"
         count = board_netlist(liberty, board)
         print(f"Liberty: {liberty.name}, {count} pins, on a board with {sdc.name}", flush=True)
-        lines = run_tool(["sta", "-no_init", "-threads", str(args.threads), "-exit"], "views_liberty_check.tcl",
-                         work / f"liberty_check_{corner}.log", VIEW_LIBS=libs[corner][0], VIEW_LIBERTY=liberty.resolve(),
-                         VIEW_BOARD=board.resolve(), VIEW_SDC=sdc.resolve())
+        lines = run_tool(["sta", "-no_init", "-threads", str(args.threads), "-exit"], "views_timing.tcl",
+                         work / f"liberty_check_{corner}.log", VIEW_LIBS=f"{libs[corner][0]} {liberty.resolve()}",
+                         VIEW_NETLIST=board.resolve(), VIEW_TOP="pwmc_board", VIEW_SDC=sdc.resolve())
         model = {}
         for line in lines:
             if line[0] == "clock_to_out":
@@ -561,7 +561,8 @@ def bad_slacks(args, folder):
     views = Path(args.views)
     lines = run_tool(["sta", "-no_init", "-threads", "4", "-exit"], "views_timing.tcl", work / "timing_func_slow.log",
                      VIEW_LIBS=" ".join(corner_libs(args.libs)["slow_1p08V_125C"]),
-                     VIEW_NETLIST=need(views / "pwmc_chip.v").resolve(), VIEW_SDC=need(views / "func.sdc").resolve(),
+                     VIEW_NETLIST=need(views / "pwmc_chip.v").resolve(), VIEW_TOP="pwmc_chip",
+                     VIEW_SDC=need(views / "func.sdc").resolve(),
                      VIEW_SPEF=(views / "pwmc_chip_slow_1p08V_125C.spef").resolve())
     for line in lines:
         if line[0] in ("setup", "hold"):

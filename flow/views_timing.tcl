@@ -1,10 +1,10 @@
-# Timing of the netlist, parasitics and constraints views
+# Timing of a netlist with the view's constraints
 
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(VIEW_NETLIST)
-link_design pwmc_chip
+link_design $::env(VIEW_TOP)
 
 # Constrain the mode with the tree built
 set ::clock_tree_built 1
@@ -13,8 +13,13 @@ foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 set_operating_conditions -analysis_type on_chip_variation
-read_spef $::env(VIEW_SPEF)
-report_parasitic_annotation
+
+# Read the parasitics of the chip's netlist
+# A board that holds the chip's Liberty view has none.
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+  report_parasitic_annotation
+}
 
 # Report the worst slacks
 set_cmd_units -time ns
