@@ -22,7 +22,7 @@ FLOORPLAN_HOOKS := $(addprefix $(LAYOUT_ROOT)/flow/,floorplan.tcl pad_order.tcl 
   $(LAYOUT_ROOT)/rtl/pwmc_chip.sv
 MACRO_HOOKS := $(addprefix $(LAYOUT_ROOT)/flow/,macros.tcl rows.tcl)
 GRID_HOOKS := $(addprefix $(LAYOUT_ROOT)/flow/,pdn.tcl pad_straps.tcl)
-PLACE_HOOKS := $(addprefix $(LAYOUT_ROOT)/flow/,regions.tcl scan_stitch.tcl region_cells.tcl)
+PLACE_HOOKS := $(addprefix $(LAYOUT_ROOT)/flow/,regions.tcl scan_stitch.tcl region_cells.tcl region_lift.tcl)
 
 .PHONY: layout-tools floorplan place place-global place-report check-floorplan
 

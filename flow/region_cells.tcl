@@ -1,5 +1,6 @@
 # Repair cells into their regions
 
+source [file join [file dirname [info script]] region_lift.tcl]
 set block [ord::get_db_block]
 
 # Collect keep-outs and regions
@@ -10,12 +11,7 @@ foreach blockage [$block getBlockages] {
     lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set region_boxes {}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend region_boxes [list [$block findGroup [$region getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+set region_boxes [region_boxes]
 
 proc load_centre {inst} {
   set sum_x 0
@@ -69,14 +65,7 @@ foreach inst [$block getInsts] {
     $inst setLocation $x $y
     incr moved
   }
-  foreach item $region_boxes {
-    lassign $item group x1 y1 x2 y2
-    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-      $group addInst $inst
-      incr joined
-      break
-    }
-  }
+  incr joined [join_where_standing $inst $region_boxes]
 }
 puts "Regions: $moved cells moved beside their loads or out of keep-outs, $joined joined the region where they stand"
 

@@ -37,6 +37,31 @@ proc lift_regions {} {
   return $regions
 }
 
+# Boxes of every region with the group that it admits
+proc region_boxes {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$block findGroup [$region getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Join a cell to the group of the first region box that holds its origin
+proc join_where_standing {inst boxes} {
+  lassign [$inst getLocation] x y
+  foreach item $boxes {
+    lassign $item group x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      $group addInst $inst
+      return 1
+    }
+  }
+  return 0
+}
+
 proc restore_regions {regions} {
   set block [ord::get_db_block]
   foreach item $regions {
@@ -56,23 +81,11 @@ proc restore_regions {regions} {
   }
 
   # Join cells of no group to the region where they stand
+  set boxes [region_boxes]
   set joined 0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isCore] || [$inst getGroup] ne "NULL"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          [$block findGroup [$region getName]] addInst $inst
-          incr joined
-          break
-        }
-      }
-      if {[$inst getGroup] ne "NULL"} {
-        break
-      }
+    if {[[$inst getMaster] isCore] && [$inst getGroup] eq "NULL"} {
+      incr joined [join_where_standing $inst $boxes]
     }
   }
   puts "Regions: restored, $joined new cells joined the region where they stand"
