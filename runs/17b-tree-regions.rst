@@ -25,11 +25,15 @@ y = 797.6 um. The tree builder's own report showed what that cost:
 
 The tree stage now lifts the regions while each tree is built and puts them
 back with their members, and the tree's cells join the region where they
-stand. The ECO no longer moves leaves. The first try put each region back
-with all its old members by name; the second tree build had given some new
-cells the names of old ones, so one leaf of C0 joined the edge generators'
-region and detailed placement carried it 1,720 um away. Members that drive a
-clock are now left to join by place.
+stand. The ECO no longer moves leaves. Two tries failed first. Run 17b-1 put
+each region back with every old member and stopped in the tree stage with
+an error, because the second tree build had deleted some of them. Run 17b-2
+put back the members that still existed, by name; the second build had
+given some new cells the names of old ones, so one leaf of C0 joined the
+edge generators' region, detailed placement carried it 1,720 um away, and
+the stage ended at -1.342 ns of setup and -1.014 ns of hold on the flow's
+estimate. It was stopped. Members that drive a clock are now left to join
+by place.
 
 Steps
 -----
@@ -49,8 +53,8 @@ receiver and ring flop that meet on a chain (one move in run 17c); a hop
 between clk and either of the two has the crossings' bound of one core
 period.
 
-Run 17c passed every slack check, but one memory output was over its
-capacitance limit:
+Run 17c-1 (the stitch fixed) passed every slack check (setup +0.353 ns,
+hold +0.082 ns), but one memory output was over its capacitance limit:
 
 .. code-block:: text
 
@@ -58,12 +62,13 @@ capacitance limit:
 
 Its pin buffer, meant to stand right outside the keep-out in C3's band,
 had been placed 314 um north for the same reason as the leaves. The memory
-pin buffers are now inserted with the regions lifted. Lifting them around
-every repair as well was tried and dropped: repair then moved cells out of
-their regions, detailed placement pulled them back, and the tree stage
-ended at -4.57 ns of setup on the flow's own estimate.
+pin buffers are now inserted with the regions lifted (run 17c). Lifting them
+around every repair as well was tried in run 17c-2 and dropped: repair then
+moved cells out of their regions, detailed placement pulled them back, and
+the tree stage ended at -4.57 ns of setup on the flow's own estimate, so
+the run was stopped there.
 
-With 17c, the project's bank path check put C3's hop from the macro clock
+Run 17c passed every sign-off timing check. On it, the project's bank path check put C3's hop from the macro clock
 to its data registers at +0.391 ns over 1,936 um, where the other banks
 have 1.19 ns or more: a max-capacitance buffer from repair stood 300 um
 north of C3's band, between a pin buffer and a data register that both

@@ -253,6 +253,26 @@ buffers and repairs.
      - n/a
      - 2.580
      - 17a-wire-rc.rst
+   * - 17b-1 regions lifted, put back with every old member
+     - d091950 with a first tree change
+     - Clock tree stage, stopped by an error
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - n/a
+     - 2.580
+     - 17b-tree-regions.rst
+   * - 17b-2 regions put back by name
+     - d091950 with a second tree change
+     - Clock tree stage; stopped in routing
+     - -1.342 (flow, estimate)
+     - -203 (flow)
+     - -1.014 (flow, estimate)
+     - not kept
+     - not run
+     - 2.580
+     - 17b-tree-regions.rst
    * - 17b regions lifted for the trees
      - d091950 with the tree change
      - ECO, sign-off timing
@@ -263,7 +283,27 @@ buffers and repairs.
      - not run
      - 2.580
      - 17b-tree-regions.rst
-   * - 17c receiver and ring apart on the chains
+   * - 17c-1 receiver and ring apart, memory pin buffers not yet lifted
+     - 71f819b without the memory pin change
+     - ECO, sign-off timing (one pin over capacitance)
+     - +0.353
+     - 0
+     - +0.082
+     - not kept
+     - not run
+     - 2.580
+     - 17b-tree-regions.rst
+   * - 17c-2 regions lifted around every repair
+     - 71f819b with a trial change
+     - Clock tree stage; stopped
+     - -4.567 (flow, estimate)
+     - -1840 (flow)
+     - +0.100 (flow)
+     - n/a
+     - n/a
+     - 2.580
+     - 17b-tree-regions.rst
+   * - 17c memory pin buffers with the regions lifted
      - 71f819b
      - ECO, sign-off timing
      - +0.402
@@ -283,6 +323,16 @@ buffers and repairs.
      - not run
      - 2.580
      - 17b-tree-regions.rst
+   * - 17 first clean run
+     - c287748 (flow of 25c273f), clean checkout
+     - GDS, whole sign-off; own checks stopped at the pad list
+     - +0.557
+     - 0
+     - +0.077
+     - 0 tracks
+     - 0
+     - 2.580
+     - 17-closing-signoff.rst
    * - 17 repair chains into their region (final)
      - 25c273f; closing run from a clean checkout of 143a72b
      - GDS, whole sign-off
