@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 
 export PWMC_SIM ?= $(SIMULATOR)
 CONFIG := signoff/pwmc.toml
