@@ -458,10 +458,28 @@ def self_test(currents, layout, judged, work):
         scaled.append((net_name, copy))
     print(f"Self-test: every current times {factor:.3g}, in {work}", flush=True)
     failures, rejudged = judge(scaled, layout, 3)
-    if failures and abs(rejudged[0][0] - 1.5) < 0.01:
-        print(f"Self-test: {failures} elements over their limit, the worst at {100 * rejudged[0][0]:.1f}%, as expected")
-        return
-    fail(f"self-test: {failures} elements over their limit, the worst at {100 * rejudged[0][0]:.1f}%, expected 150%")
+    if not failures or abs(rejudged[0][0] - 1.5) >= 0.01:
+        fail(f"self-test: {failures} elements over their limit, the worst at {100 * rejudged[0][0]:.1f}%, expected 150%")
+    print(f"Self-test: {failures} elements over their limit, the worst at {100 * rejudged[0][0]:.1f}%, as expected")
+
+    # Lead 50 mA out of a pad on a wire that the layout does not have
+    net_name, path = currents[0]
+    with open(path) as source:
+        rows = list(csv.reader(source))
+    pad_rows = [row for row in rows[1:] if row[0] == row[3] == "TopMetal2"]
+    if not pad_rows:
+        fail(f"self-test: {path} has no TopMetal2 element")
+    start = max(pad_rows, key=lambda row: abs(float(row[6])))
+    stray = [start[0], start[1], start[2], start[0], f"{float(start[1]) - 166:.4f}", f"{float(start[2]) + 600:.4f}",
+             "5.000000e-02"]
+    copy = work / f"{net_name}.stray.current.csv"
+    with open(copy, "w", newline="") as target:
+        csv.writer(target).writerows(rows + [stray])
+    print(f"Self-test: 50 mA from the pad pin at ({start[1]}, {start[2]}) to a point 600 um away, in {copy}", flush=True)
+    failures, _ = judge([(net_name, copy)] + list(currents[1:]), layout, 3)
+    if not failures:
+        fail("self-test: the stray 50 mA element passed")
+    print(f"Self-test: {failures} failures with the stray element, as expected")
 
 
 def judge(currents, layout, worst_count):
@@ -523,7 +541,7 @@ def judge(currents, layout, worst_count):
 
                 # Leave the pads', macros' and row cells' own metal to their makers
                 cells = outlines.near("cell", x0, y0, x0, y0)
-                if cells and all(outlines.near("cell", x1, y1, x1, y1)):
+                if cells and outlines.near("cell", x1, y1, x1, y1):
                     inside_cells[cells[0][1][0].split()[0]] += 1
                     continue
                 if layer0 == layer1 == "Metal1" and cell_metal.near("Metal1", x0, y0, x0, y0) \
