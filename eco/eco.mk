@@ -36,10 +36,17 @@ eco-synth: $(ECO_DIR)/synth.done
 eco-function: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff/eco1-function
 
+# The same without mutants, as CI runs them
+.PHONY: eco-function-ci
+eco-function-ci: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1-ci
+
 # Expected vectors of the patched copy are current
 eco-cases-current: $(ECO_SRC)/patched
-	python3 $(ECO_SRC)/model/gen_cases.py
-	cd $(ECO_SRC) && git diff --no-index --exit-code --stat ../../../tests/cases tests/cases >/dev/null || true
+	rm -rf $(ECO_DIR)/cases_check
+	cp -r $(ECO_SRC) $(ECO_DIR)/cases_check
+	python3 $(ECO_DIR)/cases_check/model/gen_cases.py
+	diff -r -q $(ECO_SRC)/tests/cases $(ECO_DIR)/cases_check/tests/cases
 
 # New cells, from the two synthesized netlists
 $(ECO_DIR)/new_cells.tcl: $(ECO_DIR)/synth.done $(SYNTH_DIR)/pwmc_chip.v eco/new_cells.py
@@ -56,8 +63,11 @@ ECO_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk WORK_HOME=$(ECO_PNR_DIR)
 ECO_STAGE_ENV = FLOW_SCRIPTS=$(LAYOUT_ROOT)/flow ECO_CELLS=$(abspath $(ECO_DIR)/new_cells.tcl) \
   FROZEN_CHAINS=$(PNR_DIR)/scan_chains.txt ECO_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
-  ECO_WINDOW_X=20 ECO_WINDOW_ROWS=3
+  ECO_WINDOW_X=20 ECO_WINDOW_ROWS=3 ECO_MAX_MOVE=60 ECO_PATH_SETUP=0.6
 
+# The rules stand only in the make that builds 1.0, since the 1.0 rules that this
+# make calls for the ECO's folders have the same targets.
+ifneq ($(PNR_DIR),$(ECO_PNR_DIR))
 $(ECO_RESULTS)/6_eco.odb: $(PNR_RESULTS)/6_eco.odb $(ECO_DIR)/new_cells.tcl eco/layout.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(PNR_RESULTS)/6_eco.odb $(ECO_RESULTS)/6_eco_frozen.odb
@@ -67,10 +77,18 @@ $(ECO_RESULTS)/6_eco.odb: $(PNR_RESULTS)/6_eco.odb $(ECO_DIR)/new_cells.tcl eco/
 # Final DEF, database, GDS and picture of the ECO, by the 1.0 rules
 ECO_FINAL = $(addprefix $(ECO_FINAL_DIR)/,final.odb final.def final.gds routed.png)
 
-$(ECO_FINAL_DIR)/final.odb: $(ECO_RESULTS)/6_eco.odb
+$(ECO_DIR)/final.done: $(ECO_RESULTS)/6_eco.odb
 	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) FINAL_DIR=$(ECO_FINAL_DIR) \
 	  -o $(ECO_RESULTS)/6_eco.odb $(ECO_FINAL)
+	touch $@
+endif
 
 .PHONY: eco-layout eco-final
 eco-layout: $(ECO_RESULTS)/6_eco.odb
-eco-final: $(ECO_FINAL_DIR)/final.odb
+eco-final: $(ECO_DIR)/final.done
+
+# File list of the four-state bench on the patched copy
+.PHONY: eco-fourstate-list
+eco-fourstate-list: $(ECO_SRC)/patched
+	mkdir -p $(ECO_DIR)/fourstate
+	python3 tb/run_bench.py --design eco/design.json --file-list $(ECO_DIR)/fourstate/chip.f --out $(ECO_DIR)/fourstate
