@@ -1,0 +1,1110 @@
+#!/usr/bin/env python3
+"""Survivor proofs."""
+
+import argparse
+import csv
+import hashlib
+import json
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import threading
+import time
+import types
+from concurrent.futures import ThreadPoolExecutor, as_completed
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+
+FF_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce",
+            "$dffsr", "$dffsre", "$dlatch", "$adlatch", "$dlatchsr", "$ff", "$sr"}
+RESET_PORTS = {"$aldff": "ALOAD", "$aldffe": "ALOAD", "$adff": "ARST", "$adffe": "ARST"}
+
+ENGINES = {
+    "dprove": "read_aiger model.aig; print_stats; strash; dprove -v",
+    "pdr": "read_aiger model.aig; print_stats; strash; scleanup; scorr; dc2; print_stats; pdr",
+    "bmc": "read_aiger model.aig; print_stats; strash; bmc3 -F {frames}",
+    "unroll": "read_aiger model.aig; print_stats; strash; frames -i -F {frames}; strash; print_stats; orpos; "
+              "iprove",
+}
+
+ENGINE_NAMES = {"dprove": "sequential equivalence", "pdr": "property directed reachability",
+                "bmc": "bounded model check", "unroll": "unrolled"}
+
+# Units: wrapper top, wrapper file, RTL modules, wires kept through elaboration
+UNITS = {
+    "pred": ("survivor_pred", "pred.sv", ["pwmc_clock_gate", "carrier", "cubic_pred"], []),
+    "position": ("survivor_position", "position.sv",
+                 ["pwmc_clock_gate", "carrier", "rate_tracker", "hist_bank", "coef_bank", "bank_xbar",
+                  "fir_lane", "asrc_sched", "asrc"], ["u_asrc.position_frac"]),
+    "sched": ("survivor_sched", "sched.sv", ["asrc_sched"], []),
+    "regs": ("survivor_regs", "regs.sv", ["pwmc_sync", "reg_file"], []),
+    "ring": ("survivor_ring", "ring.sv", ["pwmc_sync", "pwmc_reset_sync", "ring_if", "reg_file"], []),
+    "edge": ("survivor_edge", "edge.sv",
+             ["pwmc_clock_gate", "carrier", "cubic_pred", "newton_solver", "requant", "edge_gen", "edge_path"],
+             []),
+}
+
+DESIGNS = {}
+
+RING_CUTS = ["read_request", "commit", "notice_pending", "read_live", "length", "address", "word_out"]
+
+# How each survivor is proved and which nearby mutation must fail
+SURVIVORS = {
+    15: {
+        "unit": "pred", "instance": "u_pred", "units": ["pred"],
+        "control": {"pin": "A", "bit": 6, "mode": "const0",
+                    "text": "carrier_count[6] stuck at 0 on the same $eq, a match at 320"},
+        "argument": [
+            ("checked", "survivor 15", "the carrier and the predictor equal the mutant at every output of the "
+             "predictor, for every input and reset sequence, both clock gate models in the miter"),
+            ("words", None, "the wrapper brings out every output of the predictor, and every other unit sees the "
+             "predictor only through them, so the chip runs the same, cycle by cycle"),
+        ],
+    },
+    25: {
+        "unit": "position", "instance": "u_rate_tracker", "units": ["position"],
+        "control": {"pin": "B", "bit": 8, "mode": "inv",
+                    "text": "pos_frac[8] inverted on the load path of the same $mux"},
+        "argument": [
+            ("checked", "miter 25", "the carrier, rate tracker and converter equal the mutant at every rate "
+             "tracker output but pos_frac and at the converter's position_frac register, on a model with one "
+             "clock, no latch and no macro left"),
+            ("checked", "fact 25", "pos_frac reaches no register but its own and u_asrc.position_frac"),
+            ("words", None, "so every unit sees the same values, and the chip runs the same, cycle by cycle"),
+        ],
+    },
+    27: {
+        "unit": "sched", "instance": "u_sched", "units": ["sched"],
+        "control": {"bank": 0, "text": "bit 2 of bank 0's clearing $and stuck at 0"},
+        "argument": [
+            ("checked", "survivor 27", "the schedule equals the mutant at every output, for every carrier count "
+             "and input sequence, on a model with one clock"),
+            ("words", None, "the wrapper brings out every output of the schedule, and the converter sees it "
+             "only through them, so the chip runs the same"),
+        ],
+    },
+    1: {
+        "unit": "regs", "instance": "u_reg_file", "units": ["regs", "ring"],
+        "control": {"file": "rtl/reg_file.sv", "line": 403, "type": "$mux", "pin": "B", "bit": 2,
+                    "width": 16, "mode": "inv", "logic": "rsp_rdata",
+                    "text": "bit 2 of the read response inverted (reg_file.sv:403, $mux pin B)"},
+        "argument": [
+            ("checked", "lemma 1A", "the mutant register file equals the original at every output but "
+             "rsp_rdata, in its state, and in rsp_rdata whenever the state is not FETCH, every input and "
+             "reset free"),
+            ("checked", "lemma 1B", "in the original, with both clocks free and the frame parser cut to free "
+             "inputs, the ring interface never has store_response set while the register file is in FETCH"),
+            ("checked", "fact 1", "rsp_rdata reaches no register but its own and u_ring_if.buffer, and "
+             "reaches the buffer only through the B input of a $mux selected by store_response"),
+            ("words", None, "so, by induction over the edges of both clocks, the ring interface takes the "
+             "same rsp_rdata in both designs, stays equal, and sends the register file the same requests, "
+             "and the pins are equal"),
+        ],
+    },
+    2: {
+        "unit": "edge", "instance": "u_edge_path.u_requant", "units": ["edge"],
+        "control": {"register": "collect", "text": "collect never reset, in the same module"},
+        "argument": [
+            ("checked", "bound 2", "from reset release, the unreset store word free, every other register "
+             "loaded by reset, and the solver's edge_time cut to a free input after its fan-in was seen to hold "
+             "no cell of the requantizer, the pins are equal in every cycle up to 1,920 and every register is "
+             "equal at cycle 1,920, which the unrolled frames were seen to reach"),
+            ("checked", "fact 2", "every register of the carrier and the edge path is loaded by the core "
+             "reset, but the mutant's store word, the wrapper's start flag and the clock gate latches"),
+            ("checked", "sanity 2", "the same check ending at cycle 100 fails, so the register comparison "
+             "sees the store word"),
+            ("words", None, "so a reset of any length at any time leaves both designs in the start state of "
+             "the bounded check, and the outputs during it are those of its first frame. From cycle 1,920 on "
+             "both hold the same state and run the same until the next reset, so the pins are equal for every "
+             "reset sequence. The wrapper brings out every output of the edge path"),
+        ],
+    },
+}
+
+ASSUMPTIONS = ("scan_en and test_mode held at 0 (functional mode), the clock gate cell acting as cells.v models it "
+               "(latch open while CLK is low), inputs from other units free, and the SRAM macros as pins only")
+
+print_lock = threading.Lock()
+
+
+def say(text=""):
+    with print_lock:
+        print(text, flush=True)
+
+
+def fail(text):
+    say("FAIL  " + text)
+    sys.exit(1)
+
+
+# Tools
+def run_tool(command, cwd, log, limit):
+    # Limit the CPU time too, so that a tool left behind by an interrupted run still stops
+    command = ["prlimit", f"--cpu={int(limit) + 10}", "--"] + command
+    environment = dict(os.environ, TMPDIR="/tmp")
+    start = time.monotonic()
+    with open(os.path.join(cwd, log), "w") as output:
+        process = subprocess.Popen(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT,
+                                   env=environment, start_new_session=True)
+        try:
+            code = process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            code = None
+    return code, time.monotonic() - start
+
+
+def yosys(script, cwd, log, limit=600):
+    with open(os.path.join(cwd, log.replace(".log", ".ys")), "w") as handle:
+        handle.write(script)
+    return run_tool(["yosys", "-q", "-l", log, log.replace(".log", ".ys")], cwd, log + ".out", limit)
+
+
+def template(name, **values):
+    text = open(os.path.join(HERE, name)).read()
+    values.setdefault("HERE", HERE)
+    for key, value in values.items():
+        text = text.replace("@" + key + "@", str(value))
+    left = re.findall(r"@[A-Z]+@", text)
+    if left:
+        raise RuntimeError(f"{name}: no value for {' '.join(left)}")
+    return text
+
+
+STAGES = {"K-step": "k-induction", "Latch-corr": "latch correspondence",
+          "Fraiging": "latch correspondence and fraiging", "Min-reg": "retiming", "Forward": "retiming",
+          "Sequential": "sequential cleanup"}
+
+
+def abc_result(engine, text):
+    frame = re.search(r"asserted in frame (\d+)", text)
+    if frame:
+        return "differs", int(frame.group(1)), ENGINE_NAMES[engine]
+    if engine == "dprove" and "Networks are equivalent" in text:
+        method = "sequential equivalence"
+        stages = [line.split()[0].rstrip(":") for line in text.split("Networks are equivalent")[0].splitlines()
+                  if re.match(r"^[A-Z][\w-]+.*Latches =", line)]
+        if stages and stages[-1] in STAGES:
+            method = STAGES[stages[-1]]
+        if "using interpolation" in text:
+            method = "interpolation"
+        return "proved", None, method
+    if engine == "dprove" and re.search(r"Networks are (NOT EQUIVALENT|not equivalent)", text):
+        return "differs", None, ENGINE_NAMES[engine]
+    if engine == "pdr" and "Property proved." in text:
+        return "proved", None, ENGINE_NAMES[engine]
+    if engine == "unroll" and re.search(r"^UNSATISFIABLE", text, re.M):
+        return "proved", None, ENGINE_NAMES[engine]
+    if engine == "unroll" and re.search(r"^SATISFIABLE", text, re.M):
+        return "differs", None, ENGINE_NAMES[engine]
+    return "undecided", None, ENGINE_NAMES[engine]
+
+
+def abc(engine, cwd, limit, frames=0):
+    code, seconds = run_tool(["yosys-abc", "-c", ENGINES[engine].format(frames=frames)], cwd, "abc.log", limit)
+    text = open(os.path.join(cwd, "abc.log")).read()
+    status, frame, method = abc_result(engine, text)
+    if code is None:
+        status = "timeout"
+    elif code != 0:
+        status = "error"
+    if engine == "unroll":
+        method = f"{frames} frames unrolled"
+    return status, frame, method, seconds
+
+
+# Report
+REPORT_ROW = re.compile(
+    r"^(?:(?P<file>rtl/\S+?):(?P<line>\d+): )?(?P<what>.*?) (?P<change>inverted|stuck at 0|stuck at 1|"
+    r"is never reset)(?: in '(?P<text>.*)')?(?:, in the logic of (?P<logic>\S+))?"
+    r"(?: \(Yosys's (?P<type>\$\w+), pin (?P<pin>\w+), bit (?P<bit>\d+) of (?P<width>\d+)\))?$")
+MODES = {"inverted": "inv", "stuck at 0": "const0", "stuck at 1": "const1", "is never reset": "reset"}
+
+
+def read_report(folder):
+    path = os.path.join(folder, "mutants.csv")
+    if not os.path.exists(path):
+        fail(f"no sign-off mutant report at {path}: run the sign-off mutant check first")
+    rows = {}
+    with open(path) as handle:
+        for entry in csv.DictReader(handle):
+            rows[int(entry["number"])] = entry
+    return rows
+
+
+def parse_row(number, entry):
+    match = REPORT_ROW.match(entry["change"])
+    if not match:
+        fail(f"survivor {number}: cannot read the report's change '{entry['change']}'")
+    row = match.groupdict()
+    row["number"] = number
+    row["mode"] = MODES[row["change"]]
+    row["line"] = int(row["line"]) if row["line"] else None
+    for key in ("bit", "width"):
+        row[key] = int(row[key]) if row[key] else None
+    signal_match = re.match(r"^(\S+?)(?:\[(\d+)\])?$", row["what"])
+    row["signal"], row["index"] = None, None
+    if signal_match and "." in row["what"]:
+        row["signal"] = signal_match.group(1)
+        row["index"] = int(signal_match.group(2)) if signal_match.group(2) else None
+    return row
+
+
+# Netlists
+class Netlist:
+    def __init__(self, path, top):
+        module = json.load(open(path))["modules"][top]
+        self.cells = module["cells"]
+        self.ports = module["ports"]
+        self.names = {}
+        for name, net in module["netnames"].items():
+            for index, bit in enumerate(net["bits"]):
+                self.names.setdefault(bit, []).append((name, index))
+        self.readers = {}
+        self.drivers = {}
+        for cell_name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                output = cell.get("port_directions", {}).get(port) == "output"
+                for position, bit in enumerate(bits):
+                    if isinstance(bit, str):
+                        continue
+                    if output:
+                        self.drivers[bit] = (cell_name, port, position)
+                    else:
+                        self.readers.setdefault(bit, []).append((cell_name, port, position))
+
+    def signal_bits(self, name):
+        return [bit for bit, entries in self.names.items() if any(entry[0] == name for entry in entries)]
+
+    def local_names(self, bit, prefix):
+        found = []
+        for name, index in self.names.get(bit, []):
+            if name.startswith(prefix + "."):
+                found.append((name[len(prefix) + 1:], index))
+        return found
+
+    def is_register(self, cell_name):
+        cell = self.cells[cell_name]
+        return cell["type"] in FF_TYPES or not cell["type"].startswith("$")
+
+    def outputs(self, cell_name):
+        cell = self.cells[cell_name]
+        directions = cell.get("port_directions", {})
+        return [bit for port, bits in cell["connections"].items()
+                if directions.get(port) == "output" for bit in bits if not isinstance(bit, str)]
+
+    def forward(self, bits, guard=None):
+        """Registers reached within one cycle, each with whether every path to it passed the guard."""
+        reached = {}
+        seen = set()
+        work = [(bit, False) for bit in bits]
+        while work:
+            bit, guarded = work.pop()
+            if (bit, guarded) in seen:
+                continue
+            seen.add((bit, guarded))
+            for cell_name, port, _ in self.readers.get(bit, []):
+                cell = self.cells[cell_name]
+                if self.is_register(cell_name):
+                    reached.setdefault(cell_name, set()).add(guarded)
+                    continue
+                passed = guarded
+                if guard and cell["type"] == "$mux" and port == "B" and cell["connections"]["S"][0] in guard:
+                    passed = True
+                for out in self.outputs(cell_name):
+                    work.append((out, passed))
+        return reached
+
+    def reaches_signal(self, cell_name, prefix, leaf):
+        seen = set()
+        work = list(self.outputs(cell_name))
+        while work:
+            bit = work.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            if any(name == leaf for name, _ in self.local_names(bit, prefix)):
+                return True
+            for reader, _, _ in self.readers.get(bit, []):
+                if self.is_register(reader):
+                    if any(name == leaf for q in self.cells[reader]["connections"].get("Q", [])
+                           for name, _ in self.local_names(q, prefix)):
+                        return True
+                    continue
+                work.extend(self.outputs(reader))
+        return False
+
+    def backward_registers(self, bits):
+        found = set()
+        seen = set()
+        work = list(bits)
+        while work:
+            bit = work.pop()
+            if bit in seen or isinstance(bit, str):
+                continue
+            seen.add(bit)
+            driver = self.drivers.get(bit)
+            if not driver:
+                continue
+            cell_name = driver[0]
+            if self.is_register(cell_name):
+                found.add(bit)
+                continue
+            cell = self.cells[cell_name]
+            for port, port_bits in cell["connections"].items():
+                if cell.get("port_directions", {}).get(port) == "input":
+                    work.extend(port_bits)
+        return found
+
+    def register_q(self, prefix, leaf):
+        cells = []
+        for cell_name, cell in self.cells.items():
+            if cell["type"] in FF_TYPES and "Q" in cell["connections"]:
+                q = cell["connections"]["Q"]
+                if any(name == leaf for name, _ in self.local_names(q[0], prefix)):
+                    cells.append(cell_name)
+        return cells
+
+
+def source_parts(cell):
+    return [part for part in cell["attributes"].get("src", "").split("|") if part]
+
+
+def width_of(cell, pin):
+    return len(cell["connections"][pin])
+
+
+def candidates(netlist, prefix, row):
+    """Cells that fit the report's description of the mutation."""
+    found = []
+    leaf = row["logic"].split(".")[-1] if row.get("logic") else None
+    if row["mode"] == "reset":
+        return netlist.register_q(prefix, row["signal"].split(".")[-1])
+    for cell_name, cell in netlist.cells.items():
+        if cell["type"] != row["type"] or row["pin"] not in cell["connections"]:
+            continue
+        parts = source_parts(cell)
+        if row["file"]:
+            if not any(part.startswith(f"{row['file']}:{row['line']}.") for part in parts):
+                continue
+        elif parts:
+            continue
+        if width_of(cell, row["pin"]) != row["width"]:
+            continue
+        if row["signal"] and cell.get("port_directions", {}).get(row["pin"]) == "input":
+            bit = cell["connections"][row["pin"]][row["bit"]]
+            wanted = (row["signal"].split(".")[-1], row["index"] if row["index"] is not None else 0)
+            if wanted not in netlist.local_names(bit, prefix):
+                continue
+        if leaf and not netlist.reaches_signal(cell_name, prefix, leaf):
+            continue
+        found.append(cell_name)
+    return sorted(found)
+
+
+def select_indices(netlist, cell_name, bit, prefix, leaf):
+    """Bits of the logic's register read by the select of the mux that takes the cell's output bit."""
+    target = netlist.cells[cell_name]["connections"]["Y"][bit]
+    selects = []
+    for reader, port, _ in netlist.readers.get(target, []):
+        if netlist.cells[reader]["type"] == "$mux" and port in ("A", "B"):
+            selects.extend(netlist.cells[reader]["connections"]["S"])
+    indices = set()
+    for q in netlist.backward_registers(selects):
+        for name, index in netlist.local_names(q, prefix):
+            if name == leaf:
+                indices.add(index)
+    return indices
+
+
+def chain_position(netlist, cells):
+    """Place of each register in a shift chain, 0 at the head, which is fed from outside the chain."""
+    outputs = {tuple(netlist.cells[cell]["connections"]["Q"]): cell for cell in cells}
+    feeds = {}
+    for cell in cells:
+        source = outputs.get(tuple(netlist.cells[cell]["connections"]["D"]))
+        if source:
+            feeds[source] = cell
+    heads = [cell for cell in cells if tuple(netlist.cells[cell]["connections"]["D"]) not in outputs]
+    if len(heads) != 1:
+        return None
+    order = [heads[0]]
+    while order[-1] in feeds:
+        order.append(feeds[order[-1]])
+    return {cell: place for place, cell in enumerate(order)} if len(order) == len(cells) else None
+
+
+class SignoffNetlist:
+    """Sign-off's netlist with every mutant behind a select bit."""
+
+    def __init__(self, path):
+        self.text = open(path).read()
+        match = re.search(r"signoff_select\s+\S+\s*\(\s*\.on\((\S+?)\)", self.text)
+        if not match:
+            raise RuntimeError(f"{path}: no mutant select")
+        self.select = match.group(1)
+        self.assigns = dict(re.findall(r"^\s*assign (\S+) = (.*);$", self.text, re.M))
+        self.widths = {name: (int(high) + 1 if high else 1)
+                       for high, name in re.findall(r"^\s*reg (?:\[(\d+):0\] )?(\S+);$", self.text, re.M)}
+        self.blocks = re.findall(r"always @\(posedge (\S+?), negedge (\S+?)\)\n\s+if \(!\2\) (\S+) <= .*?;\n"
+                                 r"\s+else \3 <= (.*?);", self.text)
+
+    def mutant(self, number):
+        token = f"{self.select}[{number}]"
+        lines = [(left, right) for left, right in self.assigns.items() if token in right]
+        if len(lines) != 1:
+            return None
+        left, right = lines[0]
+        token = re.escape(token)
+        forms = [("inv", rf"^(\S+?)(?:\[(\d+)\])? \^ {token}$"),
+                 ("const0", rf"^(\S+?)(?:\[(\d+)\])? & ~\({token}\)$"),
+                 ("const1", rf"^(\S+?)(?:\[(\d+)\])? \| {token}$")]
+        for mode, pattern in forms:
+            match = re.match(pattern, right)
+            if match:
+                bit = int(match.group(2)) if match.group(2) else 0
+                if mode == "const1" and any(block[1] == left for block in self.blocks):
+                    mode = "reset"
+                return {"mode": mode, "bit": bit, "wire": left}
+        return None
+
+    def cone_registers(self, expression, depth=40):
+        found = set()
+        seen = set()
+        work = [(expression, 0)]
+        while work:
+            text, level = work.pop()
+            for name, index in re.findall(r"(_\d+_)(?:\[(\d+)(?::\d+)?\])?", text):
+                if name in self.widths:
+                    found.add((name, int(index) if index else None))
+                elif name not in seen and level < depth and name in self.assigns:
+                    seen.add(name)
+                    work.append((self.assigns[name], level + 1))
+        return found
+
+    def select_indices(self, wire, width):
+        muxes = [right for right in self.assigns.values() if re.match(r"^\S+ \? ", right)
+                 and re.search(rf"\b{re.escape(wire)}\b", right.split(" ? ", 1)[1])]
+        if len(muxes) != 1:
+            return None
+        registers = {}
+        for name, index in self.cone_registers(muxes[0].split(" ? ", 1)[0]):
+            if self.widths[name] == width and index is not None:
+                registers.setdefault(name, set()).add(index)
+        return list(registers.values())[0] if len(registers) == 1 else None
+
+    def chain_position(self, wire):
+        block = [entry for entry in self.blocks if entry[1] == wire]
+        if len(block) != 1:
+            return None, None
+        clock, _, register, _ = block[0]
+        width = self.widths.get(register)
+        group = {entry[2]: entry[3] for entry in self.blocks
+                 if entry[0] == clock and self.widths.get(entry[2]) == width}
+        feeds = {}
+        heads = []
+        for name, data in group.items():
+            sources = sorted({token for token in re.findall(r"_\d+_", data) if token in group and token != name})
+            if len(sources) > 1:
+                return None, None
+            if sources:
+                feeds[sources[0]] = name
+            else:
+                heads.append(name)
+        if len(heads) != 1:
+            return None, None
+        order = [heads[0]]
+        while order[-1] in feeds:
+            order.append(feeds[order[-1]])
+        if len(order) != len(group):
+            return None, None
+        return order.index(register), len(order)
+
+
+# Mutations
+def mutate_command(netlist, cell_name, mode, pin=None, bit=None):
+    cell = netlist.cells[cell_name]
+    if mode == "reset":
+        pin = RESET_PORTS.get(cell["type"])
+        if not pin:
+            raise RuntimeError(f"{cell_name} is a {cell['type']}, which has no reset to take away")
+        polarity = int(cell["parameters"].get(pin + "_POLARITY", "1"), 2)
+        mode, bit = ("const1" if polarity == 0 else "const0"), 0
+    return f"mutate -mode {mode} -module gate -cell {cell_name} -port \\{pin} -portbit {bit}"
+
+
+def resolve(netlist, cells, row, prefix, hint):
+    """Pick the one cell that sign-off mutated among those that fit the report's text."""
+    if row["mode"] == "reset":
+        places = chain_position(netlist, cells)
+        if places is None or hint[1] != len(cells):
+            return []
+        return [cell for cell, place in places.items() if place == hint[0]]
+    leaf = row["logic"].split(".")[-1]
+    return [cell for cell in cells if select_indices(netlist, cell, row["bit"], prefix, leaf) == hint]
+
+
+def locate(number, row, chip, unit, signoff, plan):
+    found = signoff.mutant(number)
+    if not found:
+        fail(f"survivor {number}: sign-off's netlist has no single change behind select bit {number}")
+    if found["mode"] != row["mode"] or (row["bit"] is not None and found["bit"] != row["bit"]):
+        fail(f"survivor {number}: sign-off's netlist makes {found['mode']} bit {found['bit']}, "
+             f"the report says {row['change']} bit {row['bit']}")
+    chip_prefix = (row["logic"] or row["signal"]).rsplit(".", 1)[0]
+    unit_prefix = plan["instance"]
+    chip_cells = candidates(chip, chip_prefix, row)
+    unit_cells = candidates(unit, unit_prefix, row)
+    if len(chip_cells) > 1:
+        if row["mode"] == "reset":
+            hint = signoff.chain_position(found["wire"])
+            where = f"word {hint[1] - 1 - hint[0]} of {hint[1]}" if hint[0] is not None else None
+        else:
+            hint = signoff.select_indices(found["wire"], len(chip.signal_bits(row["logic"])))
+            where = f"the one whose mux is selected by {row['logic'].split('.')[-1]} bits {sorted(hint)}" \
+                if hint else None
+        if not where:
+            fail(f"survivor {number}: {len(chip_cells)} cells fit the report, and sign-off's netlist "
+                 "does not tell which one it changed")
+        chip_cells = resolve(chip, chip_cells, row, chip_prefix, hint)
+        unit_cells = resolve(unit, unit_cells, row, unit_prefix, hint)
+        row["where"] = where
+    if len(chip_cells) != 1 or len(unit_cells) != 1:
+        fail(f"survivor {number}: the mutation fits {len(chip_cells)} cells of the chip and {len(unit_cells)} "
+             "of the unit, not exactly one each, so it cannot be applied exactly to the current RTL")
+    chip_cell, unit_cell = chip.cells[chip_cells[0]], unit.cells[unit_cells[0]]
+    for key in ("type", "parameters"):
+        if chip_cell[key] != unit_cell[key]:
+            fail(f"survivor {number}: the unit's cell differs from the chip's in its {key}")
+    if source_parts(chip_cell)[:1] != source_parts(unit_cell)[:1]:
+        fail(f"survivor {number}: the unit's cell comes from other source text than the chip's")
+    return chip_cells[0], unit_cells[0], mutate_command(unit, unit_cells[0], row["mode"], row["pin"], row["bit"])
+
+
+def check_line(path, line, text):
+    lines = open(path).read().splitlines()
+    squeeze = lambda value: re.sub(r"\s+", " ", value).strip()
+    return 0 < line <= len(lines) and squeeze(text) in squeeze(lines[line - 1])
+
+
+# Checks
+ONE_CLOCK = ("select -assert-none t:$_DLATCH_* t:$_DFF_N_* t:$_DFFSR_*\n"
+             "select -assert-count 1 t:$_DFF_P_ %x:+[C]:1 w:* %i")
+
+
+class Result:
+    def __init__(self, status, seconds, frame=None, method=None, note=""):
+        self.status, self.seconds, self.frame, self.method, self.note = status, seconds, frame, method, note
+
+
+def build_model(folder, name, limit, **values):
+    os.makedirs(folder, exist_ok=True)
+    code, seconds = yosys(template(name, **values), folder, "model.log", limit)
+    if code is None:
+        return Result("timeout", seconds, note="while building the model")
+    if code != 0:
+        return Result("error", seconds, note=f"yosys failed, see {os.path.join(folder, 'model.log')}")
+    return Result("built", seconds)
+
+
+def prove(folder, engine, limit, built, frames=0):
+    if built.status != "built":
+        return built
+    if built.seconds >= limit:
+        return Result("timeout", built.seconds, note="while building the model")
+    status, frame, method, seconds = abc(engine, folder, limit - built.seconds, frames)
+    return Result(status, built.seconds + seconds, frame, method)
+
+
+def miter_check(folder, unit, mutation, clocks, engine, limit, frames=0):
+    built = build_model(folder, "miter.ys", limit, DESIGN=DESIGNS[unit], TOP=UNITS[unit][0], MUTATE=mutation,
+                        CLOCKS=clocks, ASSERT=ONE_CLOCK if clocks == "async2sync" else "")
+    return prove(folder, engine, limit, built, frames)
+
+
+def fetch_check(folder, mutation, fetch, limit):
+    built = build_model(folder, "fetch_lemma.ys", limit, DESIGN=DESIGNS["regs"], MUTATE=mutation, FETCH=fetch,
+                        ASSERT=ONE_CLOCK)
+    return prove(folder, "dprove", limit, built)
+
+
+def store_check(folder, state, engine, limit, frames=0):
+    cuts = " ".join(f"w:u_ring.u_ring_if.{name}" for name in RING_CUTS)
+    built = build_model(folder, "store_lemma.ys", limit, DESIGN=DESIGNS["ring"], STATE=state, CUTS=cuts)
+    return prove(folder, engine, limit, built, frames)
+
+
+def flush_check(folder, mutation, free, last, engine, limit):
+    frames = 2 * last + 4
+    built = build_model(folder, "flush.ys", limit, DESIGN=DESIGNS["edge"], MUTATE=mutation, FREE=free, LAST=last,
+                        FRAMES=frames)
+    return prove(folder, engine, limit, built, frames)
+
+
+def bench_text(ports, clocks, inputs, cycles, stream_length):
+    plain = lambda name: re.sub(r"\W", "_", name)
+    escaped = lambda name: name if re.fullmatch(r"\w+", name) else "\\" + name + " "
+    lines = ["`timescale 1ps/1ps", "", "module bench;", ""]
+    connections = []
+    for name, port in ports.items():
+        width = len(port["bits"])
+        if port["direction"] == "input":
+            value = inputs.get(name, 0) if inputs.get(name) != "random" else 0
+            lines.append(f"  reg [{width - 1}:0] in_{plain(name)} = {value};")
+            connections.append(f".{escaped('in_' + name)}(in_{plain(name)})")
+        else:
+            lines.append(f"  wire [{width - 1}:0] gold_{plain(name)}, gate_{plain(name)};")
+            connections.append(f".{escaped('gold_' + name)}(gold_{plain(name)})")
+            connections.append(f".{escaped('gate_' + name)}(gate_{plain(name)})")
+    lines += ["  wire trigger;", "  integer seed = 1;", "  integer cycle = 0;", "  integer position = 0;",
+              "  integer bit_index;",
+              f"  reg stream [0:{max(stream_length, 1) - 1}];", ""]
+    lines.append("  miter dut (" + ", ".join(connections + [".trigger(trigger)"]) + ");")
+    lines += ["", "  // Pulse the reset, whose flops take it on an edge", "  initial begin", "    #1;",
+              "    in_rst_n = 1'b0;"]
+    if stream_length:
+        lines.append('    $readmemb("stream.txt", stream);')
+    lines.append("  end")
+    for name, (half, first) in clocks.items():
+        lines += ["", "  initial begin", f"    #{first};", "    forever begin",
+                  f"      in_{name} = 1'b1;", f"      #{half};", f"      in_{name} = 1'b0;", f"      #{half};",
+                  "    end", "  end"]
+    lines += ["", "  always @(negedge in_clk) begin"]
+    for name, port in ports.items():
+        if port["direction"] == "output":
+            gold, gate = f"gold_{plain(name)}", f"gate_{plain(name)}"
+            lines.append(f"    for (bit_index = 0; bit_index < {len(port['bits'])}; bit_index = bit_index + 1)")
+            lines.append(f"      if (({gold}[bit_index] ^ {gate}[bit_index]) === 1'b1) begin")
+            lines.append(f'        $display("DIFFERS at cycle %0d on {name}[%0d]", cycle, bit_index);')
+            lines.append("        $finish;")
+            lines.append("      end")
+    for name, port in ports.items():
+        if port["direction"] == "input" and inputs.get(name) == "random":
+            width = len(port["bits"])
+            words = ", ".join(["$random(seed)"] * ((width + 31) // 32))
+            lines.append(f"    in_{plain(name)} = {{{words}}};")
+    lines += ["    cycle = cycle + 1;", "    if (cycle == 50)", "      in_rst_n = 1'b1;",
+              f"    if (cycle == {cycles}) begin", f'      $display("EQUAL for {cycles} cycles");',
+              "      $finish;", "    end", "  end"]
+    if stream_length:
+        lines += ["", "  always @(posedge in_ring_clk) begin", "    #20000;",
+                  f"    in_ring_sdi = (position < {stream_length}) ? stream[position] : 1'b1;",
+                  "    position = position + 1;", "  end"]
+    lines += ["", "endmodule", ""]
+    return "\n".join(lines)
+
+
+def simulation_check(folder, unit, ports, mutation, clocks, inputs, cycles, stream, limit):
+    built = build_model(folder, "miter.ys", limit, DESIGN=DESIGNS[unit], TOP=UNITS[unit][0], MUTATE=mutation,
+                        CLOCKS="clk2fflogic", ASSERT="")
+    if built.status != "built":
+        return built
+    with open(os.path.join(folder, "stream.txt"), "w") as handle:
+        handle.write("\n".join(str(bit) for bit in stream) + "\n")
+    with open(os.path.join(folder, "bench.v"), "w") as handle:
+        handle.write(bench_text(ports, clocks, inputs, cycles, len(stream)))
+    code, seconds = run_tool(["iverilog", "-g2012", "-o", "bench.vvp", "bench.v", "miter.v"], folder,
+                             "compile.log", limit)
+    if code != 0:
+        return Result("error", built.seconds + seconds, note=f"iverilog failed, see {folder}/compile.log")
+    code, more = run_tool(["vvp", "-n", "bench.vvp"], folder, "simulation.log", limit)
+    seconds += more + built.seconds
+    text = open(os.path.join(folder, "simulation.log")).read()
+    match = re.search(r"DIFFERS at cycle (\d+) on (\S+)", text)
+    if match:
+        return Result("differs", seconds, int(match.group(1)), "simulation", f"on {match.group(2)}")
+    if code is None:
+        return Result("timeout", seconds)
+    return Result("equal" if "EQUAL for" in text else "error", seconds, method="simulation")
+
+
+def register_names(netlist, cell_name):
+    q = netlist.cells[cell_name]["connections"].get("Q") or netlist.outputs(cell_name)
+    return {name for name, _ in netlist.names.get(q[0], []) if not name.startswith("$")} or {cell_name}
+
+
+def register_wire(netlist, cell_name):
+    """The one public wire that holds the register's output."""
+    q = netlist.cells[cell_name]["connections"]["Q"]
+    names = [name for name, _ in netlist.names.get(q[0], []) if not name.startswith("$")
+             and all(bit in netlist.signal_bits(name) for bit in q)]
+    if not names:
+        raise RuntimeError(f"{cell_name} drives no named wire")
+    return min(names, key=len)
+
+
+def matches(names, entries):
+    return any(name == entry or name.startswith(entry + "[") for name in names for entry in entries)
+
+
+def fanout_check(chip, signal, allowed, guard=None, guarded=()):
+    start = time.monotonic()
+    guard_bits = set(chip.signal_bits(guard)) if guard else None
+    reached = chip.forward(chip.signal_bits(signal), guard_bits)
+    names = {cell: register_names(chip, cell) for cell in reached}
+    wrong = sorted({min(names[cell]) for cell in reached if not matches(names[cell], allowed)})
+    open_paths = sorted({min(names[cell]) for cell, guards in reached.items()
+                         if matches(names[cell], guarded) and False in guards})
+    seconds = time.monotonic() - start
+    kinds = sorted({entry for cell in reached for entry in allowed if matches(names[cell], [entry])})
+    summary = f"{len(reached)} registers reached, all of {' and '.join(kinds)}"
+    if wrong:
+        return Result("fails", seconds,
+                      note=f"{len(reached)} registers reached, also {', '.join(wrong[:4])}")
+    if open_paths:
+        return Result("fails", seconds, note=f"{', '.join(open_paths[:4])} reached without {guard}")
+    return Result("holds", seconds, method="netlist query", note=summary)
+
+
+def reset_check(unit, reset):
+    """Every register is loaded by the reset, but the start flag and the clock gate latches."""
+    start = time.monotonic()
+    reset_bits = unit.signal_bits(reset)
+    loaded, latches, others = 0, 0, []
+    for cell_name, cell in unit.cells.items():
+        if cell["type"] not in FF_TYPES:
+            continue
+        if cell["type"] == "$aldff" and cell["connections"]["ALOAD"][0] in reset_bits:
+            loaded += 1
+        elif cell["type"] == "$dlatch" and any(os.path.basename(part.split(":")[0]) == "cells.v"
+                                               for part in source_parts(cell)):
+            latches += 1
+        elif not register_names(unit, cell_name) <= {"started"}:
+            others.append(sorted(register_names(unit, cell_name))[0])
+    seconds = time.monotonic() - start
+    if others:
+        return Result("fails", seconds, note=f"not loaded by {reset}: {', '.join(sorted(others)[:4])}")
+    return Result("holds", seconds, method="netlist query",
+                  note=f"{loaded} registers loaded by {reset}, {latches} clock gate latches and the start flag")
+
+
+# Plan
+class Check:
+    def __init__(self, name, expect, action, estimate, method=""):
+        self.name, self.expect, self.action, self.estimate, self.method = name, expect, action, estimate, method
+        self.result = None
+
+    @property
+    def passed(self):
+        wanted = {"proved": ("proved", "holds"), "differs": ("differs",)}[self.expect]
+        return self.result is not None and self.result.status in wanted
+
+
+WORDS = {"survivor": ("PROVED", "NOT PROVED"), "miter": ("PROVED", "NOT PROVED"), "bound": ("HOLDS", "NOT PROVED"),
+         "lemma": ("HOLDS", "NOT PROVED"), "fact": ("HOLDS", "FAILS"),
+         "control": ("DIFFERS", "NOT SHOWN TO DIFFER"), "sibling": ("REACHED", "NOT REACHED"),
+         "sanity": ("DIFFERS", "NOT SHOWN TO DIFFER")}
+
+
+def verdict(check):
+    result = check.result
+    good, bad = WORDS[check.name.split()[0]]
+    word = good if check.passed else bad
+    where = ""
+    if result.frame is not None:
+        where = f" at {'cycle' if result.method == 'simulation' else 'frame'} {result.frame}"
+    details = [part for part in (check.method, result.method, result.note) if part]
+    if not check.passed and result.status not in ("proved", "holds", "differs"):
+        reasons = {"timeout": "time limit reached", "undecided": "undecided", "equal": "no difference seen",
+                   "error": "tool error", "fails": "fails"}
+        details.insert(0, reasons.get(result.status, result.status))
+    details.append(f"{result.seconds:.1f} s")
+    return f"{check.name}: {word}{where} ({', '.join(details)})"
+
+
+def plan(number, run):
+    info = run.located[number]
+    folder = lambda name: os.path.join(run.work, name.replace(" ", "_"))
+    if number == 15:
+        ports = run.units["pred"].ports
+        inputs = {name: "random" for name, port in ports.items() if port["direction"] == "input"}
+        inputs.update(clk=0, rst_n=1, audio_run=1)
+        return [
+            Check("survivor 15", "proved", lambda: miter_check(
+                folder("survivor 15"), "pred", info["mutate"], "clk2fflogic", "dprove", 300), 10),
+            Check("control 15", "differs", lambda: simulation_check(
+                folder("control 15"), "pred", ports, info["control"], {"clk": (3571, 2000)}, inputs, 3000, [],
+                300), 8),
+        ]
+    if number == 25:
+        return [
+            Check("miter 25", "proved", lambda: miter_check(
+                folder("miter 25"), "position", info["mutate"], "async2sync", "dprove", 600), 40),
+            Check("fact 25", "proved", lambda: fanout_check(
+                run.chip, "u_core.u_rate_tracker.pos_frac",
+                ["u_core.u_rate_tracker.pos_frac", "u_core.u_asrc.position_frac"]), 0),
+            Check("control 25", "differs", lambda: miter_check(
+                folder("control 25"), "position", info["control"], "async2sync", "bmc", 600, 200), 30),
+        ]
+    if number == 27:
+        return [
+            Check("survivor 27", "proved", lambda: miter_check(
+                folder("survivor 27"), "sched", info["mutate"], "async2sync", "dprove", 300), 5),
+            Check("control 27", "differs", lambda: miter_check(
+                folder("control 27"), "sched", info["control"], "async2sync", "bmc", 300, 100), 5),
+        ]
+    if number == 1:
+        clocks = {"clk": (3571, 2000), "ring_clk": (40000, 40001)}
+        return [
+            Check("lemma 1A", "proved", lambda: fetch_check(
+                folder("lemma 1A"), info["mutate"], run.states["FETCH"], 300), 5),
+            Check("lemma 1B", "proved", lambda: store_check(
+                folder("lemma 1B"), run.states["FETCH"], "pdr", 900), 60),
+            Check("fact 1", "proved", lambda: fanout_check(
+                run.chip, "u_core.u_reg_file.rsp_rdata",
+                ["u_core.u_reg_file.rsp_rdata", "u_core.u_ring_if.buffer"],
+                "u_core.u_ring_if.store_response", ["u_core.u_ring_if.buffer"]), 0),
+            Check("control 1", "differs", lambda: simulation_check(
+                folder("control 1"), "ring", run.units["ring"].ports, info["control_ring"], clocks, {"rst_n": 1},
+                4000, run.ring_stream, 300), 10),
+            Check("control 1A", "differs", lambda: fetch_check(
+                folder("control 1A"), info["control"], run.states["FETCH"], 300), 5, "lemma 1A on the control"),
+            Check("sibling 1B", "differs", lambda: store_check(
+                folder("sibling 1B"), run.states["IDLE"], "pdr", 600), 5, "lemma 1B with IDLE for FETCH"),
+        ]
+    if number == 2:
+        return [
+            Check("bound 2", "proved", lambda: flush_check(
+                folder("bound 2"), info["mutate"], info["free"], 1920, "unroll", 900), 200),
+            Check("fact 2", "proved", lambda: reset_check(run.units["edge"], "core_rst_n"), 0),
+            Check("sanity 2", "differs", lambda: flush_check(
+                folder("sanity 2"), info["mutate"], info["free"], 100, "unroll", 600), 30,
+                "the same check ending at cycle 100"),
+            Check("control 2", "differs", lambda: flush_check(
+                folder("control 2"), info["control"], info["control_free"], 1920, "bmc", 600), 100),
+        ]
+    raise RuntimeError(f"no plan for survivor {number}")
+
+
+# Set-up
+def copy_rtl(work):
+    rtl = os.path.join(work, "rtl")
+    shutil.rmtree(rtl, ignore_errors=True)
+    os.makedirs(rtl)
+    archive = subprocess.run(["git", "-C", ROOT, "archive", "HEAD", "rtl", "design.json"], capture_output=True,
+                             check=True).stdout
+    subprocess.run(["tar", "-x", "-C", work], input=archive, check=True)
+    commit = subprocess.run(["git", "-C", ROOT, "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                            check=True).stdout.strip()
+    changed = subprocess.run(["git", "-C", ROOT, "status", "--porcelain", "--", "rtl"], capture_output=True,
+                             text=True, check=True).stdout.split("\n")
+    return commit, [line[3:] for line in changed if line.strip()]
+
+
+def elaborate(work, name, top, sources, library, exposed):
+    folder = os.path.join(work, "elaborated", name)
+    shutil.rmtree(folder, ignore_errors=True)
+    # Copy the RTL in, so that source names read rtl/NAME as in sign-off's netlist
+    shutil.copytree(os.path.join(work, "rtl"), os.path.join(folder, "rtl"))
+    script = template("elaborate.ys", TOP=top, SOURCES=" ".join(sources), LIBRARY=" ".join(library),
+                      EXPOSE="expose " + " ".join(f"w:{wire}" for wire in exposed) if exposed else "")
+    code, seconds = yosys(script, folder, "elaborate.log", 300)
+    if code != 0:
+        fail(f"elaboration of {top} failed, see {folder}/elaborate.log")
+    return os.path.join(folder, "design.il"), os.path.join(folder, "design.json")
+
+
+def same_netlist(mine, theirs, top):
+    first = json.load(open(mine))["modules"][top]
+    second = json.load(open(theirs))["modules"][top]
+    keys = ("type", "parameters", "connections")
+    equal = sum(1 for name, cell in first["cells"].items()
+                if name in second["cells"] and all(cell[key] == second["cells"][name][key] for key in keys))
+    same = equal == len(first["cells"]) == len(second["cells"]) and \
+        first["netnames"].keys() == second["netnames"].keys()
+    return same, equal, len(second["cells"])
+
+
+def state_values(path):
+    return {name: int(value) for name, value in
+            re.findall(r"localparam logic \[1:0\] (IDLE|EXECUTE|FETCH)\s*= 2'd(\d)", open(path).read())}
+
+
+def ring_stream():
+    sys.path.insert(0, os.path.join(ROOT, "model"))
+    from pwmc_model import ring
+    return ring.idle(40) + ring.read_frame(0, ring.CONTROL, 2) + ring.idle(400) + \
+        ring.read_frame(0, ring.PERIOD, 1) + ring.idle(200)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove that sign-off's surviving mutants change no output.")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "survivors"),
+                        help="work folder, emptied first (default build/survivors)")
+    parser.add_argument("--report", default=os.path.join(ROOT, "build", "signoff", "pwmc", "mutants"),
+                        help="sign-off's mutant folder (default build/signoff/pwmc/mutants)")
+    parser.add_argument("--only", help="survivors to run, with commas between them, e.g. 15,25")
+    parser.add_argument("--jobs", type=int, default=4, help="tools run at once, one core each (default 4)")
+    args = parser.parse_args()
+
+    run = types.SimpleNamespace()
+    run.work = os.path.abspath(args.work)
+    numbers = sorted(SURVIVORS)
+    if args.only:
+        numbers = sorted(int(value) for value in args.only.split(","))
+        unknown = [number for number in numbers if number not in SURVIVORS]
+        if unknown:
+            fail(f"no survivor {', '.join(map(str, unknown))}, "
+                 f"the survivors are {', '.join(map(str, sorted(SURVIVORS)))}")
+    started = time.monotonic()
+
+    # Read sign-off's report
+    rows = read_report(args.report)
+    survived = sorted(number for number, entry in rows.items()
+                      if entry["draw"] == "all" and entry["verdict"] == "survived")
+    if survived != sorted(SURVIVORS):
+        fail(f"sign-off's survivors are {survived}, the proofs here are for {sorted(SURVIVORS)}")
+    say(f"PASS  sign-off's report names survivors {', '.join(map(str, survived))} "
+        f"({os.path.relpath(os.path.join(args.report, 'mutants.csv'), ROOT)})")
+
+    # Copy the committed RTL
+    marker = os.path.join(run.work, ".survivors")
+    if os.path.isdir(run.work) and os.listdir(run.work) and not os.path.exists(marker):
+        fail(f"{run.work} holds other files, so it is not emptied: give another --work")
+    shutil.rmtree(run.work, ignore_errors=True)
+    os.makedirs(run.work)
+    open(marker, "w").close()
+    commit, changed = copy_rtl(run.work)
+    say(f"PASS  RTL of commit {commit} copied to {run.work}")
+    if changed:
+        say(f"note  the working tree differs from the commit in {', '.join(changed)}, which is not proved")
+    design = json.load(open(os.path.join(run.work, "design.json")))
+    report_json = os.path.join(os.path.dirname(os.path.abspath(args.report)), "report.json")
+    if os.path.exists(report_json):
+        hashes = json.load(open(report_json)).get("inputs", {})
+        digest = lambda name: hashlib.sha256(open(os.path.join(run.work, name), "rb").read()).hexdigest()
+        differ = [name for name in design["files"] if hashes.get(name) != digest(name)]
+        if differ:
+            fail(f"sign-off's report was made on other RTL ({', '.join(differ)}): run its mutant check again")
+        say(f"PASS  sign-off's report was made on this RTL ({len(design['files'])} files)")
+    else:
+        say(f"note  no {report_json}, so the RTL of sign-off's run is not compared")
+
+    # Elaborate the chip and the units
+    library = [os.path.join(HERE, "macros.v")]
+    jobs = {"chip": (design["top"], design["files"], library + [os.path.join(HERE, "cells.v")], [])}
+    for name in sorted({unit for number in numbers for unit in SURVIVORS[number]["units"]}):
+        top, wrapper, modules, exposed = UNITS[name]
+        sources = [os.path.join(HERE, "cells.v")] + [f"rtl/{module}.sv" for module in modules] + \
+            [os.path.join(HERE, wrapper)]
+        jobs[name] = (top, sources, library, exposed)
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        built = {name: pool.submit(elaborate, run.work, name, *job) for name, job in jobs.items()}
+        built = {name: future.result() for name, future in built.items()}
+    for name, (rtlil, netlist) in built.items():
+        DESIGNS[name] = rtlil
+    run.chip = Netlist(built["chip"][1], design["top"])
+    run.units = {name: Netlist(built[name][1], UNITS[name][0]) for name in built if name != "chip"}
+    theirs = os.path.join(args.report, "rtl.json")
+    if not os.path.exists(theirs):
+        fail(f"no {theirs}, so the chip read here cannot be compared with sign-off's")
+    same, equal, count = same_netlist(built["chip"][1], theirs, design["top"])
+    if not same:
+        fail(f"the chip read here differs from sign-off's netlist ({equal} of {count} cells equal)")
+    say(f"PASS  the chip read here equals sign-off's netlist, cell for cell ({count} cells)")
+
+    # Find each mutation
+    signoff = SignoffNetlist(os.path.join(args.report, "mutated.v"))
+    run.located = {}
+    run.states = state_values(os.path.join(run.work, "rtl", "reg_file.sv"))
+    if set(run.states) != {"IDLE", "EXECUTE", "FETCH"}:
+        fail("reg_file.sv no longer gives IDLE, EXECUTE and FETCH as 2-bit localparams")
+    run.ring_stream = ring_stream()
+    for number in numbers:
+        entry = SURVIVORS[number]
+        row = parse_row(number, rows[number])
+        if row["file"] and not check_line(os.path.join(run.work, row["file"]), row["line"], row["text"] or ""):
+            fail(f"survivor {number}: {row['file']} line {row['line']} no longer holds '{row['text']}'")
+        unit = run.units[entry["unit"]]
+        chip_cell, unit_cell, command = locate(number, row, run.chip, unit, signoff, entry)
+        info = {"mutate": command}
+        control = entry["control"]
+        if number in (15, 25):
+            info["control"] = mutate_command(unit, unit_cell, control["mode"], control["pin"], control["bit"])
+        elif number == 27:
+            prefix, leaf = entry["instance"], row["logic"].split(".")[-1]
+            bank_bits = {2 * control["bank"], 2 * control["bank"] + 1}
+            banks = [cell for cell in candidates(unit, prefix, row)
+                     if select_indices(unit, cell, row["bit"], prefix, leaf) == bank_bits]
+            if len(banks) != 1:
+                fail(f"control 27: {len(banks)} cells fit bank {control['bank']}")
+            info["control"] = mutate_command(unit, banks[0], "const0", "Y", row["bit"])
+        elif number == 1:
+            synthetic = dict(control, logic=f"x.{control['logic']}", signal=None, index=None, mode=control["mode"])
+            for key, netlist in (("control", unit), ("control_ring", run.units["ring"])):
+                cells = candidates(netlist, "u_reg_file", synthetic)
+                if len(cells) != 1:
+                    fail(f"control 1: {len(cells)} cells fit {control['text']}")
+                info[key] = mutate_command(netlist, cells[0], control["mode"], control["pin"], control["bit"])
+        elif number == 2:
+            cells = unit.register_q(entry["instance"], control["register"])
+            if len(cells) != 1:
+                fail(f"control 2: {len(cells)} registers are named {control['register']}")
+            info["control"] = mutate_command(unit, cells[0], "reset")
+            info["free"] = register_wire(unit, unit_cell)
+            info["control_free"] = register_wire(unit, cells[0])
+        run.located[number] = info
+        place = f"{row['file']}:{row['line']}" if row["file"] else "no source line"
+        pin = f" pin {row['pin']} bit {row['bit']} of {row['width']}," if row["pin"] else ","
+        say(f"mutant {number}: {place}, {row['type'] or 'register'}{pin} {row['what']} {row['change']}"
+            f"{', ' + row['where'] if row.get('where') else ''}")
+        say(f"  sign-off's cell {chip_cell}, the unit's cell {unit_cell}: {command.split(' -module')[0]}"
+            f"{command.split('-cell ' + unit_cell)[1]}")
+        say(f"  control: {control['text']}")
+
+    # Print the arguments
+    say(f"assumptions: {ASSUMPTIONS}")
+    for number in numbers:
+        say(f"argument {number}:")
+        for kind, name, text in SURVIVORS[number]["argument"]:
+            say(f"  {'checked (' + name + ')' if kind == 'checked' else 'in words'}: {text}")
+
+    # Run the checks
+    checks = [check for number in numbers for check in plan(number, run)]
+    say(f"running {len(checks)} checks, {args.jobs} at once")
+
+    def perform(check):
+        try:
+            check.result = check.action()
+        except Exception as error:
+            check.result = Result("error", 0.0, note=str(error))
+        say("  " + verdict(check))
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(perform, check) for check in sorted(checks, key=lambda check: -check.estimate)]
+        for future in as_completed(futures):
+            future.result()
+
+    # Summary
+    say("summary:")
+    failures = 0
+    for number in numbers:
+        own = [check for check in checks if check.name.split()[1].rstrip("AB") == str(number)]
+        parts = [check for check in own
+                 if check.name.split()[0] in ("survivor", "miter", "bound", "lemma", "fact")]
+        for check in parts:
+            say(verdict(check))
+        if len(parts) > 1:
+            proved = all(check.passed for check in parts)
+            seconds = sum(check.result.seconds for check in parts)
+            names = [check.name for check in parts]
+            say(f"survivor {number}: {'PROVED' if proved else 'NOT PROVED'} "
+                f"({', '.join(names[:-1])} and {names[-1]}, {seconds:.1f} s)")
+        for check in own:
+            if check not in parts:
+                say(verdict(check))
+        failures += sum(1 for check in own if not check.passed)
+    elapsed = time.monotonic() - started
+    if failures:
+        say(f"FAIL  {failures} of {len(checks)} checks did not end as they must ({elapsed:.0f} s)")
+        sys.exit(1)
+    say(f"PASS  every survivor proved and every control seen to fail ({elapsed:.0f} s, {args.jobs} at once)")
+
+
+if __name__ == "__main__":
+    main()
