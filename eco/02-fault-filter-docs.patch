@@ -42,8 +42,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - Out
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst	2026-12-22 00:04:22.443948375 +0000
-+++ b/doc/specification.rst	2026-12-22 00:05:19.173118906 +0000
-@@ -172,6 +172,99 @@
++++ b/doc/specification.rst	2026-12-22 01:24:23.419875107 +0000
+@@ -172,6 +172,117 @@
  rises. ``carrier_count`` is 0 in the first cycle in which ``core_rst_n``
  is high.
  
@@ -81,15 +81,30 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +count 383, for the whole first carrier period. The status events are masked
 +in the same nine cycles, so a core reset alone never sets FAULT.
 +
-+When ``fault_n`` is low through the reset, the filtered fault stays high.
-+FAULT is then set at the end of cycle 9 exactly when the synchronizer's
-+first stage sampled the pin low at the first rising edge of cycle 1, as it
-+was without the filter.
++The filtered fault falls in cycle 9 only if the synchronizer's first stage
++samples the pin high at each rising edge from the one that begins cycle 1 to
++the one that begins cycle 8. Otherwise it is still high in cycle 9, and
++FAULT is set at the end of cycle 9. This covers three cases:
++
++* ``fault_n`` low through the reset and still low at the edge that begins
++  cycle 1. Without the filter FAULT was set in the same case, two cycles
++  after the reset.
++* ``fault_n`` high through the reset and falling before the edge that begins
++  cycle 1, and staying low.
++* A low pulse of any length that the first stage samples in cycles 1 to 8.
++  Such a pulse merges with the filter's reset state, and the filtered fault
++  falls only in the eighth clear cycle after it.
++
++The last case is the only exception to the rule for short pulses below: a
++short pulse in the first nine cycles after a core reset sets FAULT and
++asserts ``irq_n``. The pads are low for the whole first carrier period in any
++case.
 +
 +At the pins
 +-----------
 +
-+A low pulse of ``fault_n`` is sampled by the first synchronizer stage at
++From cycle 9 after a core reset on, a low pulse of ``fault_n`` is sampled by
++the first synchronizer stage at
 +``n`` consecutive clk edges, and the synchronized fault is then high for
 +``n`` consecutive cycles. The filter acts when ``n`` is 8 or more. An edge
 +can take part only if it falls inside the pulse widened by the first
@@ -129,10 +144,13 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +the PWM clock-to-out from the clk pad. This meets the 12 cycles (85.7 ns)
 +asked for when ``d + t_co`` is at most ``2 T``, 14.28 ns. The port budgets
 +alone do not promise that: they allow ``d`` up to 7.142 ns less the insertion
-+delay and ``t_co`` up to 12 ns. The signed-off layout meets it with
-+``d + t_co`` of @DELTA@ at the slow corner, so every pad is low within
-+@BOUND@ of the falling edge. The FAULT bit is set at ``E10`` as well, and
-+``irq_n`` follows at its own clock-to-out.
++delay and ``t_co`` up to 12 ns. The layout of release 1.1 meets it at
++the slow corner with ``d`` of 2.84 ns (4.88 ns from the pin to the first
++stage with its setup time, less 2.04 ns of clock insertion) and ``t_co`` of
++7.66 ns, 10.50 ns together, so every pad is low within 81.9 ns (11.5
++periods) of the falling edge. The FAULT bit is set at ``E10`` as well. ``irq_n``
++is a register one cycle behind STATUS, so it goes low at ``E11``, its
++clock-to-out later.
 +
 +A release is filtered the same way. The filtered fault falls in the eighth
 +consecutive cycle in which the synchronized pin is high, and the pads follow
