@@ -1,7 +1,9 @@
 # Elaborate one unit as sign-off reads the RTL
 
 read_verilog -lib @LIBRARY@
-read_slang --top @TOP@ -j 1 --single-unit --compat vcs --timescale 1ns/1ps --ignore-timing --ignore-assertions --unroll-limit 100000 -Irtl @SOURCES@
+
+# Fail on an input port left open, which would be read as x and then proved only at 0
+read_slang -Werror=unconnected-input-port --top @TOP@ -j 1 --single-unit --compat vcs --timescale 1ns/1ps --ignore-timing --ignore-assertions --unroll-limit 100000 -I@INCLUDE@ @SOURCES@
 
 setattr -unset keep_hierarchy -unset keep
 setattr -mod -unset keep_hierarchy -unset keep

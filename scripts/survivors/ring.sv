@@ -17,6 +17,7 @@ module survivor_ring (
   input  logic [7:0]  clamp_status,
   input  logic        mute_req,
   input  logic        fault_req,
+  input  logic        fault_live,
   output logic        core_soft_reset,
   output logic        rx_soft_reset,
   output logic        cfg_mute,
@@ -87,39 +88,10 @@ module survivor_ring (
     .rsp_status (rsp_status)
   );
 
+  // Connect every other port by name, so that a port added to the register file fails elaboration
   reg_file u_reg_file (
-    .clk             (clk),
-    .rst_n           (pad_rst_clk_n),
-    .core_rst_n      (core_rst_n),
-    .ring_rst_n      (ring_rst_n),
-    .req_toggle      (req_toggle),
-    .req_write       (req_write),
-    .req_addr        (req_addr),
-    .req_wdata       (req_wdata),
-    .rsp_toggle      (rsp_toggle),
-    .rsp_rdata       (rsp_rdata),
-    .rsp_status      (rsp_status),
-    .core_soft_reset (core_soft_reset),
-    .rx_soft_reset   (rx_soft_reset),
-    .cfg_mute        (cfg_mute),
-    .table_loaded    (table_loaded),
-    .coef_wr_valid   (coef_wr_valid),
-    .coef_wr_ready   (coef_wr_ready),
-    .coef_wr_word    (coef_wr_word),
-    .coef_wr_data    (coef_wr_data),
-    .coef_rd_valid   (coef_rd_valid),
-    .coef_rd_ready   (coef_rd_ready),
-    .coef_rd_word    (coef_rd_word),
-    .coef_rd_done    (coef_rd_done),
-    .coef_rd_data    (coef_rd_data),
-    .locked          (locked),
-    .history_ready   (history_ready),
-    .period_status   (period_status),
-    .edge_live       (edge_live),
-    .clamp_status    (clamp_status),
-    .mute_req        (mute_req),
-    .fault_req       (fault_req),
-    .irq_n           (irq_n)
+    .rst_n (pad_rst_clk_n),
+    .*
   );
 
 endmodule

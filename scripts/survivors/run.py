@@ -52,70 +52,84 @@ DESIGNS = {}
 
 RING_CUTS = ["read_request", "commit", "notice_pending", "read_live", "length", "address", "word_out"]
 
-# How each survivor is proved and which nearby mutation must fail
+# Survivors by their mutation, as sign-off's report words it, and how each is proved
 SURVIVORS = {
-    15: {
+    "predictor-compare": {
+        "mutation": {"file": "cubic_pred.sv", "what": "u_core.u_carrier.carrier_count[7]", "change": "stuck at 0",
+                     "text": "carrier_count == 9'd256", "logic": "u_core.u_edge_path.u_pred.shift",
+                     "type": "$eq", "pin": "A", "bit": 7, "width": 9},
         "unit": "pred", "instance": "u_pred", "units": ["pred"],
         "control": {"pin": "A", "bit": 6, "mode": "const0",
                     "text": "carrier_count[6] stuck at 0 on the same $eq, a match at 320"},
         "argument": [
-            ("checked", "survivor 15", "the carrier and the predictor equal the mutant at every output of the "
+            ("checked", "survivor", "the carrier and the predictor equal the mutant at every output of the "
              "predictor, for every input and reset sequence, both clock gate models in the miter"),
             ("words", None, "the wrapper brings out every output of the predictor, and every other unit sees the "
              "predictor only through them, so the chip runs the same, cycle by cycle"),
         ],
     },
-    25: {
+    "fraction-hold": {
+        "mutation": {"file": "rate_tracker.sv", "what": "u_core.u_rate_tracker.pos_frac[8]", "change": "inverted",
+                     "text": "end else if (window_open) begin", "logic": "u_core.u_rate_tracker.pos_frac",
+                     "type": "$mux", "pin": "A", "bit": 8, "width": 9},
         "unit": "position", "instance": "u_rate_tracker", "units": ["position"],
         "control": {"pin": "B", "bit": 8, "mode": "inv",
                     "text": "pos_frac[8] inverted on the load path of the same $mux"},
         "argument": [
-            ("checked", "miter 25", "the carrier, rate tracker and converter equal the mutant at every rate "
+            ("checked", "miter", "the carrier, rate tracker and converter equal the mutant at every rate "
              "tracker output but pos_frac and at the converter's position_frac register, on a model with one "
              "clock, no latch and no macro left"),
-            ("checked", "fact 25", "pos_frac reaches no register but its own and u_asrc.position_frac"),
+            ("checked", "fact", "pos_frac reaches no register but its own and u_asrc.position_frac"),
             ("words", None, "so every unit sees the same values, and the chip runs the same, cycle by cycle"),
         ],
     },
-    27: {
+    "pending-clear": {
+        "mutation": {"file": None, "what": "bit 2 of 'and'", "change": "stuck at 0", "text": None,
+                     "logic": "u_core.u_asrc.u_sched.sample_pending", "type": "$and", "pin": "Y", "bit": 2,
+                     "width": 8},
         "unit": "sched", "instance": "u_sched", "units": ["sched"],
         "control": {"bank": 0, "text": "bit 2 of bank 0's clearing $and stuck at 0"},
         "argument": [
-            ("checked", "survivor 27", "the schedule equals the mutant at every output, for every carrier count "
+            ("checked", "survivor", "the schedule equals the mutant at every output, for every carrier count "
              "and input sequence, on a model with one clock"),
             ("words", None, "the wrapper brings out every output of the schedule, and the converter sees it "
              "only through them, so the chip runs the same"),
         ],
     },
-    1: {
+    "fetch-response": {
+        "mutation": {"file": "reg_file.sv", "what": "u_core.u_reg_file.rsp_rdata[2]", "change": "inverted",
+                     "text": "state <= FETCH;", "logic": "u_core.u_reg_file.rsp_rdata", "type": "$mux",
+                     "pin": "B", "bit": 2, "width": 16},
         "unit": "regs", "instance": "u_reg_file", "units": ["regs", "ring"],
-        "control": {"file": "rtl/reg_file.sv", "line": 403, "type": "$mux", "pin": "B", "bit": 2,
+        "control": {"offset": 1, "source": "end else if (execute) begin", "type": "$mux", "pin": "B", "bit": 2,
                     "width": 16, "mode": "inv", "logic": "rsp_rdata",
-                    "text": "bit 2 of the read response inverted (reg_file.sv:403, $mux pin B)"},
+                    "text": "bit 2 of the read response inverted"},
         "argument": [
-            ("checked", "lemma 1A", "the mutant register file equals the original at every output but "
+            ("checked", "lemma A", "the mutant register file equals the original at every output but "
              "rsp_rdata, in its state, and in rsp_rdata whenever the state is not FETCH, every input and "
              "reset free"),
-            ("checked", "lemma 1B", "in the original, with both clocks free and the frame parser cut to free "
+            ("checked", "lemma B", "in the original, with both clocks free and the frame parser cut to free "
              "inputs, the ring interface never has store_response set while the register file is in FETCH"),
-            ("checked", "fact 1", "rsp_rdata reaches no register but its own and u_ring_if.buffer, and "
+            ("checked", "fact", "rsp_rdata reaches no register but its own and u_ring_if.buffer, and "
              "reaches the buffer only through the B input of a $mux selected by store_response"),
             ("words", None, "so, by induction over the edges of both clocks, the ring interface takes the "
              "same rsp_rdata in both designs, stays equal, and sends the register file the same requests, "
              "and the pins are equal"),
         ],
     },
-    2: {
+    "store-reset": {
+        "mutation": {"file": "requant.sv", "what": "u_core.u_edge_path.u_requant.store", "change": "is never reset",
+                     "text": None, "logic": None, "type": None, "pin": None, "bit": None, "width": None},
         "unit": "edge", "instance": "u_edge_path.u_requant", "units": ["edge"],
         "control": {"register": "collect", "text": "collect never reset, in the same module"},
         "argument": [
-            ("checked", "bound 2", "from reset release, the unreset store word free, every other register "
+            ("checked", "bound", "from reset release, the unreset store word free, every other register "
              "loaded by reset, and the solver's edge_time cut to a free input after its fan-in was seen to hold "
              "no cell of the requantizer, the pins are equal in every cycle up to 1,920 and every register is "
              "equal at cycle 1,920, which the unrolled frames were seen to reach"),
-            ("checked", "fact 2", "every register of the carrier and the edge path is loaded by the core "
+            ("checked", "fact", "every register of the carrier and the edge path is loaded by the core "
              "reset, but the mutant's store word, the wrapper's start flag and the clock gate latches"),
-            ("checked", "sanity 2", "the same check ending at cycle 100 fails, so the register comparison "
+            ("checked", "sanity", "the same check ending at cycle 100 fails, so the register comparison "
              "sees the store word"),
             ("words", None, "so a reset of any length at any time leaves both designs in the start state of "
              "the bounded check, and the outputs during it are those of its first frame. From cycle 1,920 on "
@@ -129,6 +143,11 @@ ASSUMPTIONS = ("scan_en and test_mode held at 0 (functional mode), the clock gat
                "(latch open while CLK is low), inputs from other units free, and the SRAM macros as pins only")
 
 print_lock = threading.Lock()
+
+
+def shown(path):
+    relative = os.path.relpath(path)
+    return path if relative.startswith("..") else relative
 
 
 def say(text=""):
@@ -220,10 +239,11 @@ def abc(engine, cwd, limit, frames=0):
 
 # Report
 REPORT_ROW = re.compile(
-    r"^(?:(?P<file>rtl/\S+?):(?P<line>\d+): )?(?P<what>.*?) (?P<change>inverted|stuck at 0|stuck at 1|"
+    r"^(?:(?P<file>\S+?\.s?v):(?P<line>\d+): )?(?P<what>.*?) (?P<change>inverted|stuck at 0|stuck at 1|"
     r"is never reset)(?: in '(?P<text>.*)')?(?:, in the logic of (?P<logic>\S+))?"
     r"(?: \(Yosys's (?P<type>\$\w+), pin (?P<pin>\w+), bit (?P<bit>\d+) of (?P<width>\d+)\))?$")
 MODES = {"inverted": "inv", "stuck at 0": "const0", "stuck at 1": "const1", "is never reset": "reset"}
+SIGNATURE = ("file", "what", "change", "text", "logic", "type", "pin", "bit", "width")
 
 
 def read_report(folder):
@@ -240,7 +260,7 @@ def read_report(folder):
 def parse_row(number, entry):
     match = REPORT_ROW.match(entry["change"])
     if not match:
-        fail(f"survivor {number}: cannot read the report's change '{entry['change']}'")
+        return None
     row = match.groupdict()
     row["number"] = number
     row["mode"] = MODES[row["change"]]
@@ -253,6 +273,37 @@ def parse_row(number, entry):
         row["signal"] = signal_match.group(1)
         row["index"] = int(signal_match.group(2)) if signal_match.group(2) else None
     return row
+
+
+def signature(row):
+    values = dict(row, file=os.path.basename(row["file"]) if row["file"] else None)
+    return tuple(values[key] for key in SIGNATURE)
+
+
+def identify(rows):
+    """Name each of sign-off's survivors by its mutation, failing unless they are exactly the known five."""
+    known = {signature(entry["mutation"]): name for name, entry in SURVIVORS.items()}
+    found, strangers = {}, []
+    for number, entry in sorted(rows.items()):
+        if entry["draw"] != "all" or entry["verdict"] != "survived":
+            continue
+        row = parse_row(number, entry)
+        name = known.get(signature(row)) if row else None
+        if name in found:
+            strangers.append(f"{number} (the mutation of {found[name]['number']}, {name}, again)")
+        elif name is None:
+            strangers.append(f"{number} ({entry['change']})")
+        else:
+            found[name] = row
+    missing = [name for name in SURVIVORS if name not in found]
+    if strangers or missing:
+        problems = []
+        if strangers:
+            problems.append("survivors with no proof here: " + "; ".join(strangers))
+        if missing:
+            problems.append("known mutations that did not survive: " + ", ".join(missing))
+        fail(f"sign-off's survivors are not the five proved here. {'. '.join(problems)}")
+    return found
 
 
 # Netlists
@@ -549,12 +600,12 @@ def resolve(netlist, cells, row, prefix, hint):
     return [cell for cell in cells if select_indices(netlist, cell, row["bit"], prefix, leaf) == hint]
 
 
-def locate(number, row, chip, unit, signoff, plan):
-    found = signoff.mutant(number)
+def locate(label, row, chip, unit, signoff, plan):
+    found = signoff.mutant(row["number"])
     if not found:
-        fail(f"survivor {number}: sign-off's netlist has no single change behind select bit {number}")
+        fail(f"survivor {label}: sign-off's netlist has no single change behind select bit {row['number']}")
     if found["mode"] != row["mode"] or (row["bit"] is not None and found["bit"] != row["bit"]):
-        fail(f"survivor {number}: sign-off's netlist makes {found['mode']} bit {found['bit']}, "
+        fail(f"survivor {label}: sign-off's netlist makes {found['mode']} bit {found['bit']}, "
              f"the report says {row['change']} bit {row['bit']}")
     chip_prefix = (row["logic"] or row["signal"]).rsplit(".", 1)[0]
     unit_prefix = plan["instance"]
@@ -569,20 +620,20 @@ def locate(number, row, chip, unit, signoff, plan):
             where = f"the one whose mux is selected by {row['logic'].split('.')[-1]} bits {sorted(hint)}" \
                 if hint else None
         if not where:
-            fail(f"survivor {number}: {len(chip_cells)} cells fit the report, and sign-off's netlist "
+            fail(f"survivor {label}: {len(chip_cells)} cells fit the report, and sign-off's netlist "
                  "does not tell which one it changed")
         chip_cells = resolve(chip, chip_cells, row, chip_prefix, hint)
         unit_cells = resolve(unit, unit_cells, row, unit_prefix, hint)
         row["where"] = where
     if len(chip_cells) != 1 or len(unit_cells) != 1:
-        fail(f"survivor {number}: the mutation fits {len(chip_cells)} cells of the chip and {len(unit_cells)} "
+        fail(f"survivor {label}: the mutation fits {len(chip_cells)} cells of the chip and {len(unit_cells)} "
              "of the unit, not exactly one each, so it cannot be applied exactly to the current RTL")
     chip_cell, unit_cell = chip.cells[chip_cells[0]], unit.cells[unit_cells[0]]
     for key in ("type", "parameters"):
         if chip_cell[key] != unit_cell[key]:
-            fail(f"survivor {number}: the unit's cell differs from the chip's in its {key}")
+            fail(f"survivor {label}: the unit's cell differs from the chip's in its {key}")
     if source_parts(chip_cell)[:1] != source_parts(unit_cell)[:1]:
-        fail(f"survivor {number}: the unit's cell comes from other source text than the chip's")
+        fail(f"survivor {label}: the unit's cell comes from other source text than the chip's")
     return chip_cells[0], unit_cells[0], mutate_command(unit, unit_cells[0], row["mode"], row["pin"], row["bit"])
 
 
@@ -785,9 +836,22 @@ def reset_check(unit, reset):
 
 # Plan
 class Check:
-    def __init__(self, name, expect, action, estimate, method=""):
-        self.name, self.expect, self.action, self.estimate, self.method = name, expect, action, estimate, method
-        self.result = None
+    def __init__(self, kind, expect, action, estimate, method="", part=""):
+        self.kind, self.part, self.expect, self.action = kind, part, expect, action
+        self.estimate, self.method = estimate, method
+        self.survivor, self.number, self.result = None, None, None
+
+    @property
+    def short(self):
+        return f"{self.kind} {self.number}{self.part}"
+
+    @property
+    def name(self):
+        return f"{self.short} ({self.survivor})"
+
+    @property
+    def folder(self):
+        return os.path.join(self.survivor, self.kind + ("_" + self.part if self.part else ""))
 
     @property
     def passed(self):
@@ -803,7 +867,7 @@ WORDS = {"survivor": ("PROVED", "NOT PROVED"), "miter": ("PROVED", "NOT PROVED")
 
 def verdict(check):
     result = check.result
-    good, bad = WORDS[check.name.split()[0]]
+    good, bad = WORDS[check.kind]
     word = good if check.passed else bad
     where = ""
     if result.frame is not None:
@@ -817,91 +881,131 @@ def verdict(check):
     return f"{check.name}: {word}{where} ({', '.join(details)})"
 
 
-def plan(number, run):
-    info = run.located[number]
-    folder = lambda name: os.path.join(run.work, name.replace(" ", "_"))
-    if number == 15:
+def plan(name, run):
+    info = run.located[name]
+    if name == "predictor-compare":
         ports = run.units["pred"].ports
-        inputs = {name: "random" for name, port in ports.items() if port["direction"] == "input"}
+        inputs = {port_name: "random" for port_name, port in ports.items() if port["direction"] == "input"}
         inputs.update(clk=0, rst_n=1, audio_run=1)
-        return [
-            Check("survivor 15", "proved", lambda: miter_check(
-                folder("survivor 15"), "pred", info["mutate"], "clk2fflogic", "dprove", 300), 10),
-            Check("control 15", "differs", lambda: simulation_check(
-                folder("control 15"), "pred", ports, info["control"], {"clk": (3571, 2000)}, inputs, 3000, [],
-                300), 8),
+        checks = [
+            Check("survivor", "proved", lambda folder: miter_check(
+                folder, "pred", info["mutate"], "clk2fflogic", "dprove", 300), 10),
+            Check("control", "differs", lambda folder: simulation_check(
+                folder, "pred", ports, info["control"], {"clk": (3571, 2000)}, inputs, 3000, [], 300), 8),
         ]
-    if number == 25:
-        return [
-            Check("miter 25", "proved", lambda: miter_check(
-                folder("miter 25"), "position", info["mutate"], "async2sync", "dprove", 600), 40),
-            Check("fact 25", "proved", lambda: fanout_check(
+    elif name == "fraction-hold":
+        checks = [
+            Check("miter", "proved", lambda folder: miter_check(
+                folder, "position", info["mutate"], "async2sync", "dprove", 600), 40),
+            Check("fact", "proved", lambda folder: fanout_check(
                 run.chip, "u_core.u_rate_tracker.pos_frac",
                 ["u_core.u_rate_tracker.pos_frac", "u_core.u_asrc.position_frac"]), 0),
-            Check("control 25", "differs", lambda: miter_check(
-                folder("control 25"), "position", info["control"], "async2sync", "bmc", 600, 200), 30),
+            Check("control", "differs", lambda folder: miter_check(
+                folder, "position", info["control"], "async2sync", "bmc", 600, 200), 30),
         ]
-    if number == 27:
-        return [
-            Check("survivor 27", "proved", lambda: miter_check(
-                folder("survivor 27"), "sched", info["mutate"], "async2sync", "dprove", 300), 5),
-            Check("control 27", "differs", lambda: miter_check(
-                folder("control 27"), "sched", info["control"], "async2sync", "bmc", 300, 100), 5),
+    elif name == "pending-clear":
+        checks = [
+            Check("survivor", "proved", lambda folder: miter_check(
+                folder, "sched", info["mutate"], "async2sync", "dprove", 300), 5),
+            Check("control", "differs", lambda folder: miter_check(
+                folder, "sched", info["control"], "async2sync", "bmc", 300, 100), 5),
         ]
-    if number == 1:
+    elif name == "fetch-response":
         clocks = {"clk": (3571, 2000), "ring_clk": (40000, 40001)}
-        return [
-            Check("lemma 1A", "proved", lambda: fetch_check(
-                folder("lemma 1A"), info["mutate"], run.states["FETCH"], 300), 5),
-            Check("lemma 1B", "proved", lambda: store_check(
-                folder("lemma 1B"), run.states["FETCH"], "pdr", 900), 60),
-            Check("fact 1", "proved", lambda: fanout_check(
+        checks = [
+            Check("lemma", "proved", lambda folder: fetch_check(
+                folder, info["mutate"], run.states["FETCH"], 300), 5, part="A"),
+            Check("lemma", "proved", lambda folder: store_check(
+                folder, run.states["FETCH"], "pdr", 900), 60, part="B"),
+            Check("fact", "proved", lambda folder: fanout_check(
                 run.chip, "u_core.u_reg_file.rsp_rdata",
                 ["u_core.u_reg_file.rsp_rdata", "u_core.u_ring_if.buffer"],
                 "u_core.u_ring_if.store_response", ["u_core.u_ring_if.buffer"]), 0),
-            Check("control 1", "differs", lambda: simulation_check(
-                folder("control 1"), "ring", run.units["ring"].ports, info["control_ring"], clocks, {"rst_n": 1},
+            Check("control", "differs", lambda folder: simulation_check(
+                folder, "ring", run.units["ring"].ports, info["control_ring"], clocks, {"rst_n": 1},
                 4000, run.ring_stream, 300), 10),
-            Check("control 1A", "differs", lambda: fetch_check(
-                folder("control 1A"), info["control"], run.states["FETCH"], 300), 5, "lemma 1A on the control"),
-            Check("sibling 1B", "differs", lambda: store_check(
-                folder("sibling 1B"), run.states["IDLE"], "pdr", 600), 5, "lemma 1B with IDLE for FETCH"),
+            Check("control", "differs", lambda folder: fetch_check(
+                folder, info["control"], run.states["FETCH"], 300), 5, "lemma A on the control", part="A"),
+            Check("sibling", "differs", lambda folder: store_check(
+                folder, run.states["IDLE"], "pdr", 600), 5, "lemma B with IDLE for FETCH", part="B"),
         ]
-    if number == 2:
-        return [
-            Check("bound 2", "proved", lambda: flush_check(
-                folder("bound 2"), info["mutate"], info["free"], 1920, "unroll", 900), 200),
-            Check("fact 2", "proved", lambda: reset_check(run.units["edge"], "core_rst_n"), 0),
-            Check("sanity 2", "differs", lambda: flush_check(
-                folder("sanity 2"), info["mutate"], info["free"], 100, "unroll", 600), 30,
+    elif name == "store-reset":
+        checks = [
+            Check("bound", "proved", lambda folder: flush_check(
+                folder, info["mutate"], info["free"], 1920, "unroll", 900), 200),
+            Check("fact", "proved", lambda folder: reset_check(run.units["edge"], "core_rst_n"), 0),
+            Check("sanity", "differs", lambda folder: flush_check(
+                folder, info["mutate"], info["free"], 100, "unroll", 600), 30,
                 "the same check ending at cycle 100"),
-            Check("control 2", "differs", lambda: flush_check(
-                folder("control 2"), info["control"], info["control_free"], 1920, "bmc", 600), 100),
+            Check("control", "differs", lambda folder: flush_check(
+                folder, info["control"], info["control_free"], 1920, "bmc", 600), 100),
         ]
-    raise RuntimeError(f"no plan for survivor {number}")
+    else:
+        raise RuntimeError(f"no plan for survivor {name}")
+    for check in checks:
+        check.survivor, check.number = name, run.numbers[name]
+    return checks
 
 
 # Set-up
-def copy_rtl(work):
-    rtl = os.path.join(work, "rtl")
-    shutil.rmtree(rtl, ignore_errors=True)
-    os.makedirs(rtl)
-    archive = subprocess.run(["git", "-C", ROOT, "archive", "HEAD", "rtl", "design.json"], capture_output=True,
-                             check=True).stdout
-    subprocess.run(["tar", "-x", "-C", work], input=archive, check=True)
-    commit = subprocess.run(["git", "-C", ROOT, "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
-                            check=True).stdout.strip()
-    changed = subprocess.run(["git", "-C", ROOT, "status", "--porcelain", "--", "rtl"], capture_output=True,
-                             text=True, check=True).stdout.split("\n")
-    return commit, [line[3:] for line in changed if line.strip()]
+def git(*arguments, binary=False):
+    result = subprocess.run(["git", "-C", ROOT] + list(arguments), capture_output=True, text=not binary)
+    return result.stdout if result.returncode == 0 else None
 
 
-def elaborate(work, name, top, sources, library, exposed):
+def tracked(path):
+    relative = os.path.relpath(os.path.abspath(path), ROOT)
+    if relative.startswith(".."):
+        return None
+    return relative if (git("ls-files", "--", relative) or "").strip() else None
+
+
+def read_source(relative):
+    """A file of the repository as committed, or as it is on disk where git does not hold it."""
+    if tracked(os.path.join(ROOT, relative)):
+        return git("show", f"HEAD:{relative}", binary=True)
+    return open(os.path.join(ROOT, relative), "rb").read()
+
+
+def copy_rtl(source, target):
+    """Copy the RTL folder, from the commit where git holds it, else as it is on disk."""
+    relative = tracked(source)
+    if not relative:
+        shutil.copytree(source, target)
+        return f"{shown(source)}, which git does not hold,", []
+    os.makedirs(target)
+    archive = git("archive", "HEAD", relative, binary=True)
+    subprocess.run(["tar", "-x", "-C", target, f"--strip-components={len(relative.split(os.sep))}"],
+                   input=archive, check=True)
+    commit = git("rev-parse", "--short", "HEAD").strip()
+    changed = git("status", "--porcelain", "--", relative).split("\n")
+    return f"{relative} at commit {commit}", [line[3:] for line in changed if line.strip()]
+
+
+def digests(folder):
+    return {name: hashlib.sha256(open(os.path.join(folder, name), "rb").read()).hexdigest()
+            for name in sorted(os.listdir(folder)) if name.endswith((".sv", ".v"))}
+
+
+def compare_rtl(mine, theirs):
+    """Names of the files in which the copy and sign-off's inputs differ, each with how."""
+    problems = []
+    for name in sorted(set(mine) | set(theirs)):
+        if name not in theirs:
+            problems.append(f"{name} is not in sign-off's design")
+        elif name not in mine:
+            problems.append(f"{name} is missing here")
+        elif mine[name] != theirs[name]:
+            problems.append(f"{name} differs")
+    return problems
+
+
+def elaborate(work, rtl, name, top, sources, library, exposed):
     folder = os.path.join(work, "elaborated", name)
     shutil.rmtree(folder, ignore_errors=True)
-    # Copy the RTL in, so that source names read rtl/NAME as in sign-off's netlist
-    shutil.copytree(os.path.join(work, "rtl"), os.path.join(folder, "rtl"))
-    script = template("elaborate.ys", TOP=top, SOURCES=" ".join(sources), LIBRARY=" ".join(library),
+    # Copy the RTL in under sign-off's folder name, so that source names read as in sign-off's netlist
+    shutil.copytree(os.path.join(work, rtl), os.path.join(folder, rtl))
+    script = template("elaborate.ys", TOP=top, SOURCES=" ".join(sources), LIBRARY=" ".join(library), INCLUDE=rtl,
                       EXPOSE="expose " + " ".join(f"w:{wire}" for wire in exposed) if exposed else "")
     code, seconds = yosys(script, folder, "elaborate.log", 300)
     if code != 0:
@@ -936,74 +1040,99 @@ def main():
     parser = argparse.ArgumentParser(description="Prove that sign-off's surviving mutants change no output.")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "survivors"),
                         help="work folder, emptied first (default build/survivors)")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"),
+                        help="RTL folder that sign-off's report was made on (default rtl)")
     parser.add_argument("--report", default=os.path.join(ROOT, "build", "signoff", "pwmc", "mutants"),
                         help="sign-off's mutant folder (default build/signoff/pwmc/mutants)")
-    parser.add_argument("--only", help="survivors to run, with commas between them, e.g. 15,25")
+    parser.add_argument("--only", help="survivors to run, by sign-off's number or by name, with commas between "
+                        "them, e.g. 15,fraction-hold")
     parser.add_argument("--jobs", type=int, default=4, help="tools run at once, one core each (default 4)")
     args = parser.parse_args()
 
     run = types.SimpleNamespace()
     run.work = os.path.abspath(args.work)
-    numbers = sorted(SURVIVORS)
-    if args.only:
-        numbers = sorted(int(value) for value in args.only.split(","))
-        unknown = [number for number in numbers if number not in SURVIVORS]
-        if unknown:
-            fail(f"no survivor {', '.join(map(str, unknown))}, "
-                 f"the survivors are {', '.join(map(str, sorted(SURVIVORS)))}")
     started = time.monotonic()
 
-    # Read sign-off's report
+    # Name sign-off's survivors by their mutations
     rows = read_report(args.report)
-    survived = sorted(number for number, entry in rows.items()
-                      if entry["draw"] == "all" and entry["verdict"] == "survived")
-    if survived != sorted(SURVIVORS):
-        fail(f"sign-off's survivors are {survived}, the proofs here are for {sorted(SURVIVORS)}")
-    say(f"PASS  sign-off's report names survivors {', '.join(map(str, survived))} "
-        f"({os.path.relpath(os.path.join(args.report, 'mutants.csv'), ROOT)})")
+    found = identify(rows)
+    run.numbers = {name: row["number"] for name, row in found.items()}
+    names = sorted(found, key=lambda name: run.numbers[name])
+    say(f"PASS  sign-off's survivors are the five known mutations: "
+        f"{', '.join(f'{run.numbers[name]} ({name})' for name in names)} "
+        f"({shown(os.path.join(args.report, 'mutants.csv'))})")
+    if args.only:
+        by_number = {str(number): name for name, number in run.numbers.items()}
+        wanted = [value.strip() for value in args.only.split(",")]
+        unknown = [value for value in wanted if value not in by_number and value not in found]
+        if unknown:
+            fail(f"no survivor {', '.join(unknown)}, the survivors are "
+                 f"{', '.join(f'{run.numbers[name]} ({name})' for name in names)}")
+        chosen = {by_number.get(value, value) for value in wanted}
+        names = [name for name in names if name in chosen]
 
-    # Copy the committed RTL
+    # Take the design file from sign-off's own list of inputs
+    report_json = os.path.join(os.path.dirname(os.path.abspath(args.report)), "report.json")
+    if not os.path.exists(report_json):
+        fail(f"no {report_json}, so the RTL of sign-off's run cannot be compared")
+    inputs = json.load(open(report_json)).get("inputs", {})
+    design_files = [name for name in inputs if os.path.basename(name) == "design.json"]
+    if len(design_files) != 1:
+        fail(f"{report_json} lists {len(design_files)} design files, not one")
+    design_text = read_source(design_files[0])
+    if hashlib.sha256(design_text).hexdigest() != inputs[design_files[0]]:
+        fail(f"{design_files[0]} differs from the one sign-off read")
+    design = json.loads(design_text)
+    folders = {os.path.dirname(name) for name in design["files"]}
+    if len(folders) != 1:
+        fail(f"{design_files[0]} takes its RTL from {len(folders)} folders, not one")
+    rtl = folders.pop()
+
+    # Copy the RTL under sign-off's folder name
     marker = os.path.join(run.work, ".survivors")
     if os.path.isdir(run.work) and os.listdir(run.work) and not os.path.exists(marker):
         fail(f"{run.work} holds other files, so it is not emptied: give another --work")
     shutil.rmtree(run.work, ignore_errors=True)
     os.makedirs(run.work)
     open(marker, "w").close()
-    commit, changed = copy_rtl(run.work)
-    say(f"PASS  RTL of commit {commit} copied to {run.work}")
+    source = os.path.abspath(args.rtl)
+    if not os.path.isdir(source):
+        fail(f"no RTL folder {args.rtl}")
+    origin, changed = copy_rtl(source, os.path.join(run.work, rtl))
+    say(f"PASS  {origin} copied to {os.path.join(run.work, rtl)}")
     if changed:
         say(f"note  the working tree differs from the commit in {', '.join(changed)}, which is not proved")
-    design = json.load(open(os.path.join(run.work, "design.json")))
-    report_json = os.path.join(os.path.dirname(os.path.abspath(args.report)), "report.json")
-    if os.path.exists(report_json):
-        hashes = json.load(open(report_json)).get("inputs", {})
-        digest = lambda name: hashlib.sha256(open(os.path.join(run.work, name), "rb").read()).hexdigest()
-        differ = [name for name in design["files"] if hashes.get(name) != digest(name)]
-        if differ:
-            fail(f"sign-off's report was made on other RTL ({', '.join(differ)}): run its mutant check again")
-        say(f"PASS  sign-off's report was made on this RTL ({len(design['files'])} files)")
-    else:
-        say(f"note  no {report_json}, so the RTL of sign-off's run is not compared")
+    theirs = {os.path.basename(name): inputs.get(name) for name in design["files"]}
+    problems = compare_rtl(digests(os.path.join(run.work, rtl)), theirs)
+    if problems:
+        fail(f"sign-off's report was made on other RTL than {args.rtl} ({', '.join(problems)}): run its mutant "
+             "check again, or give the RTL folder it was made on")
+    say(f"PASS  sign-off's report was made on this RTL ({len(design['files'])} files of {design_files[0]}, "
+        f"read as {rtl})")
 
     # Elaborate the chip and the units
     library = [os.path.join(HERE, "macros.v")]
     jobs = {"chip": (design["top"], design["files"], library + [os.path.join(HERE, "cells.v")], [])}
-    for name in sorted({unit for number in numbers for unit in SURVIVORS[number]["units"]}):
-        top, wrapper, modules, exposed = UNITS[name]
-        sources = [os.path.join(HERE, "cells.v")] + [f"rtl/{module}.sv" for module in modules] + \
+    for unit_name in sorted({unit for name in names for unit in SURVIVORS[name]["units"]}):
+        top, wrapper, modules, exposed = UNITS[unit_name]
+        sources = [os.path.join(HERE, "cells.v")] + [f"{rtl}/{module}.sv" for module in modules] + \
             [os.path.join(HERE, wrapper)]
-        jobs[name] = (top, sources, library, exposed)
+        jobs[unit_name] = (top, sources, library, exposed)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        built = {name: pool.submit(elaborate, run.work, name, *job) for name, job in jobs.items()}
-        built = {name: future.result() for name, future in built.items()}
-    for name, (rtlil, netlist) in built.items():
-        DESIGNS[name] = rtlil
+        built = {unit_name: pool.submit(elaborate, run.work, rtl, unit_name, *job)
+                 for unit_name, job in jobs.items()}
+        built = {unit_name: future.result() for unit_name, future in built.items()}
+    for unit_name, (rtlil, netlist) in built.items():
+        DESIGNS[unit_name] = rtlil
+    say(f"PASS  {', '.join(sorted(unit for unit in built if unit != 'chip'))} and the chip elaborate with every "
+        "input port connected")
     run.chip = Netlist(built["chip"][1], design["top"])
-    run.units = {name: Netlist(built[name][1], UNITS[name][0]) for name in built if name != "chip"}
-    theirs = os.path.join(args.report, "rtl.json")
-    if not os.path.exists(theirs):
-        fail(f"no {theirs}, so the chip read here cannot be compared with sign-off's")
-    same, equal, count = same_netlist(built["chip"][1], theirs, design["top"])
+    run.units = {unit_name: Netlist(built[unit_name][1], UNITS[unit_name][0])
+                 for unit_name in built if unit_name != "chip"}
+    signoff_json = os.path.join(args.report, "rtl.json")
+    if not os.path.exists(signoff_json):
+        fail(f"no {signoff_json}, so the chip read here cannot be compared with sign-off's")
+    same, equal, count = same_netlist(built["chip"][1], signoff_json, design["top"])
     if not same:
         fail(f"the chip read here differs from sign-off's netlist ({equal} of {count} cells equal)")
     say(f"PASS  the chip read here equals sign-off's netlist, cell for cell ({count} cells)")
@@ -1011,47 +1140,56 @@ def main():
     # Find each mutation
     signoff = SignoffNetlist(os.path.join(args.report, "mutated.v"))
     run.located = {}
-    run.states = state_values(os.path.join(run.work, "rtl", "reg_file.sv"))
+    run.states = state_values(os.path.join(run.work, rtl, "reg_file.sv"))
     if set(run.states) != {"IDLE", "EXECUTE", "FETCH"}:
         fail("reg_file.sv no longer gives IDLE, EXECUTE and FETCH as 2-bit localparams")
     run.ring_stream = ring_stream()
-    for number in numbers:
-        entry = SURVIVORS[number]
-        row = parse_row(number, rows[number])
+    for name in names:
+        entry = SURVIVORS[name]
+        row = found[name]
+        label = f"{row['number']} ({name})"
+        if row["file"] and os.path.dirname(row["file"]) != rtl:
+            fail(f"survivor {label}: sign-off's report places it in {row['file']}, outside {rtl}")
         if row["file"] and not check_line(os.path.join(run.work, row["file"]), row["line"], row["text"] or ""):
-            fail(f"survivor {number}: {row['file']} line {row['line']} no longer holds '{row['text']}'")
+            fail(f"survivor {label}: {row['file']} line {row['line']} no longer holds '{row['text']}'")
         unit = run.units[entry["unit"]]
-        chip_cell, unit_cell, command = locate(number, row, run.chip, unit, signoff, entry)
+        chip_cell, unit_cell, command = locate(label, row, run.chip, unit, signoff, entry)
         info = {"mutate": command}
         control = entry["control"]
-        if number in (15, 25):
+        if name in ("predictor-compare", "fraction-hold"):
             info["control"] = mutate_command(unit, unit_cell, control["mode"], control["pin"], control["bit"])
-        elif number == 27:
+        elif name == "pending-clear":
             prefix, leaf = entry["instance"], row["logic"].split(".")[-1]
             bank_bits = {2 * control["bank"], 2 * control["bank"] + 1}
             banks = [cell for cell in candidates(unit, prefix, row)
                      if select_indices(unit, cell, row["bit"], prefix, leaf) == bank_bits]
             if len(banks) != 1:
-                fail(f"control 27: {len(banks)} cells fit bank {control['bank']}")
+                fail(f"control {label}: {len(banks)} cells fit bank {control['bank']}")
             info["control"] = mutate_command(unit, banks[0], "const0", "Y", row["bit"])
-        elif number == 1:
-            synthetic = dict(control, logic=f"x.{control['logic']}", signal=None, index=None, mode=control["mode"])
+        elif name == "fetch-response":
+            # Place the control one line below the survivor, where the read response is loaded
+            line = row["line"] + control["offset"]
+            if not check_line(os.path.join(run.work, row["file"]), line, control["source"]):
+                fail(f"control {label}: {row['file']} line {line} does not hold '{control['source']}'")
+            synthetic = dict(control, file=row["file"], line=line, logic=f"x.{control['logic']}", signal=None,
+                             index=None)
             for key, netlist in (("control", unit), ("control_ring", run.units["ring"])):
                 cells = candidates(netlist, "u_reg_file", synthetic)
                 if len(cells) != 1:
-                    fail(f"control 1: {len(cells)} cells fit {control['text']}")
+                    fail(f"control {label}: {len(cells)} cells fit {control['text']}")
                 info[key] = mutate_command(netlist, cells[0], control["mode"], control["pin"], control["bit"])
-        elif number == 2:
+            control = dict(control, text=f"{control['text']} ({row['file']}:{line}, $mux pin B)")
+        elif name == "store-reset":
             cells = unit.register_q(entry["instance"], control["register"])
             if len(cells) != 1:
-                fail(f"control 2: {len(cells)} registers are named {control['register']}")
+                fail(f"control {label}: {len(cells)} registers are named {control['register']}")
             info["control"] = mutate_command(unit, cells[0], "reset")
             info["free"] = register_wire(unit, unit_cell)
             info["control_free"] = register_wire(unit, cells[0])
-        run.located[number] = info
+        run.located[name] = info
         place = f"{row['file']}:{row['line']}" if row["file"] else "no source line"
         pin = f" pin {row['pin']} bit {row['bit']} of {row['width']}," if row["pin"] else ","
-        say(f"mutant {number}: {place}, {row['type'] or 'register'}{pin} {row['what']} {row['change']}"
+        say(f"mutant {label}: {place}, {row['type'] or 'register'}{pin} {row['what']} {row['change']}"
             f"{', ' + row['where'] if row.get('where') else ''}")
         say(f"  sign-off's cell {chip_cell}, the unit's cell {unit_cell}: {command.split(' -module')[0]}"
             f"{command.split('-cell ' + unit_cell)[1]}")
@@ -1059,18 +1197,23 @@ def main():
 
     # Print the arguments
     say(f"assumptions: {ASSUMPTIONS}")
-    for number in numbers:
-        say(f"argument {number}:")
-        for kind, name, text in SURVIVORS[number]["argument"]:
-            say(f"  {'checked (' + name + ')' if kind == 'checked' else 'in words'}: {text}")
+    for name in names:
+        number = run.numbers[name]
+        say(f"argument {number} ({name}):")
+        for kind, check, text in SURVIVORS[name]["argument"]:
+            if kind == "checked":
+                check_kind, _, part = check.partition(" ")
+                say(f"  checked ({check_kind} {number}{part}): {text}")
+            else:
+                say(f"  in words: {text}")
 
     # Run the checks
-    checks = [check for number in numbers for check in plan(number, run)]
+    checks = [check for name in names for check in plan(name, run)]
     say(f"running {len(checks)} checks, {args.jobs} at once")
 
     def perform(check):
         try:
-            check.result = check.action()
+            check.result = check.action(os.path.join(run.work, check.folder))
         except Exception as error:
             check.result = Result("error", 0.0, note=str(error))
         say("  " + verdict(check))
@@ -1083,18 +1226,17 @@ def main():
     # Summary
     say("summary:")
     failures = 0
-    for number in numbers:
-        own = [check for check in checks if check.name.split()[1].rstrip("AB") == str(number)]
-        parts = [check for check in own
-                 if check.name.split()[0] in ("survivor", "miter", "bound", "lemma", "fact")]
+    for name in names:
+        own = [check for check in checks if check.survivor == name]
+        parts = [check for check in own if check.kind in ("survivor", "miter", "bound", "lemma", "fact")]
         for check in parts:
             say(verdict(check))
         if len(parts) > 1:
             proved = all(check.passed for check in parts)
             seconds = sum(check.result.seconds for check in parts)
-            names = [check.name for check in parts]
-            say(f"survivor {number}: {'PROVED' if proved else 'NOT PROVED'} "
-                f"({', '.join(names[:-1])} and {names[-1]}, {seconds:.1f} s)")
+            labels = [check.short for check in parts]
+            say(f"survivor {run.numbers[name]} ({name}): {'PROVED' if proved else 'NOT PROVED'} "
+                f"({', '.join(labels[:-1])} and {labels[-1]}, {seconds:.1f} s)")
         for check in own:
             if check not in parts:
                 say(verdict(check))

@@ -18,6 +18,7 @@ module store_lemma #(
   input  logic [7:0]  clamp_status,
   input  logic        mute_req,
   input  logic        fault_req,
+  input  logic        fault_live,
   output logic        bad
 );
 
