@@ -49,7 +49,8 @@ cases-current:
 	git diff --exit-code --stat -- tests/cases
 
 # Everything CI runs
-ci: function cases-current synth place-global check-floorplan equivalence-placed early-placed
+ci: function cases-current eco-function-ci eco-cases-current synth place-global check-floorplan equivalence-placed \
+  early-placed
 	@echo "ci: all steps passed"
 
 # Own checks beside sign-off
@@ -190,31 +191,65 @@ views-selftest:
 	$(VIEW_CHECK) --self-test slacks $(VIEW_CHECK_SIGNOFF) $(VIEW_CHECK_LIBS) --tolerance-ps 10
 	@echo "views-selftest: every check failed on its bad input"
 
-# Whole sign-off from a clean checkout: the layout to GDS, the hand-off views,
-# the sign-off command and the project's own checks on the final layout
-SIGNOFF_OUT := build/signoff/pwmc
+# Whole sign-off from a clean checkout: the 1.0 layout to GDS and the fault filter
+# ECO on it, each with its hand-off views, the sign-off command and the project's
+# own checks on its final layout
+SIGNOFF_OUT ?= build/signoff/pwmc
+SIGNOFF_STATUS = $(SIGNOFF_OUT).status
 FINAL_CHECKS = OWN_DB=$(FINAL_DIR)/final.def OWN_DEF=$(FINAL_DIR)/final.def OWN_NETLIST=$(FINAL_DIR)/final.v \
+  OWN_CHAINS=$(PNR_DIR)/scan_chains.txt \
   OWN_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef OWN_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
   OWN_CURRENTS="VDD=$(SIGNOFF_OUT)/ir/VDD.current.csv VSS=$(SIGNOFF_OUT)/ir/VSS.current.csv" \
-  OWN_NOTE=build/signoff/bank_paths.rst
+  OWN_NOTE=$(SIGNOFF_OUT)-bank_paths.rst
 
 # The pad list is checked against the pinout and written beside the reports; doc-pads
 # writes the committed one.
 PAD_LIST = python3 flow/pad_list.py --def $(FINAL_DIR)/final.def --source "$(PAD_SOURCE)"
 PAD_SOURCE ?= the final layout of commit $(shell git rev-parse --short HEAD)
 
-.PHONY: signoff doc-pads
-signoff: synth final views
+# Levels of the sign-off, each with its layout, scan chains, netlist, views and RTL
+# The four-state self-test breaks a copy of the 1.0 RTL at both levels.
+OWN_FOURSTATE_DIR ?= $(FOURSTATE_DIR)
+ECO_LEVEL = CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/pwmc_eco1 FINAL_DIR=$(ECO_FINAL_DIR) \
+  PNR_DIR=$(ECO_PNR_DIR) SYNTH_NETLIST=$(abspath $(ECO_NETLIST)) VIEWS_DIR=build/eco/views \
+  OWN_FOURSTATE_DIR=$(ECO_DIR)/fourstate
+
+.PHONY: signoff signoff-level doc-pads
+signoff: synth final views eco-final
+	$(MAKE) --no-print-directory views FINAL_DIR=$(ECO_FINAL_DIR) PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=build/eco/views
+	-$(MAKE) --no-print-directory signoff-level
+	-$(MAKE) --no-print-directory survivor-proofs; echo $$? > build/signoff/pwmc.survivors
+	$(MAKE) --no-print-directory eco-fourstate-list
+	-$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL)
+	-$(MAKE) --no-print-directory eco-equivalence; echo $$? > build/signoff/pwmc_eco1.equivalence
+	-$(MAKE) --no-print-directory eco-survivor-proofs; echo $$? > build/signoff/pwmc_eco1.survivors
+	-$(MAKE) --no-print-directory eco-unit; echo $$? > build/signoff/pwmc_eco1.unit
+	@for level in build/signoff/pwmc build/signoff/pwmc_eco1; do echo "signoff: $$level: $$(cat $$level.status)"; done
+	@echo "signoff: equivalence of the ECO netlist $$(cat build/signoff/pwmc_eco1.equivalence)"
+	@echo "signoff: survivor proofs $$(cat build/signoff/pwmc.survivors) (1.0), $$(cat build/signoff/pwmc_eco1.survivors) (ECO)"
+	@echo "signoff: unit benches of the ECO's patched copy $$(cat build/signoff/pwmc_eco1.unit)"
+	@! cat build/signoff/pwmc.status build/signoff/pwmc_eco1.status | grep -qv 'command 0, own checks 0, self-tests 0'
+	@test "$$(cat build/signoff/pwmc_eco1.equivalence build/signoff/pwmc.survivors build/signoff/pwmc_eco1.survivors \
+	  build/signoff/pwmc_eco1.unit | tr -d '\n')" = 0000
+
+# Proofs of the mutant survivors, on sign-off's mutant report of 1.0
+.PHONY: survivor-proofs
+survivor-proofs:
+	python3 scripts/survivors/run.py --report build/signoff/pwmc/mutants --work build/survivors
+
+# One level: the command, then every own check and its self-test on the level's layout
+signoff-level:
 	mkdir -p build/signoff
-	-signoff run $(CONFIG) -j 12 --record --out $(SIGNOFF_OUT); echo $$? > build/signoff/command.status
-	-{ $(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) && \
+	-signoff run $(CONFIG) -j 12 --record --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).command
+	-{ $(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) FOURSTATE_DIR=$(OWN_FOURSTATE_DIR) && \
 	   $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DIR)/final.def && \
-	   $(PAD_LIST) --out build/signoff/pads.rst && \
-	   $(MAKE) --no-print-directory views-signoff; }; echo $$? > build/signoff/own_checks.status
+	   $(PAD_LIST) --out $(SIGNOFF_OUT)-pads.rst && \
+	   $(MAKE) --no-print-directory views-signoff VIEWS_SIGNOFF=$(SIGNOFF_OUT); }; echo $$? > $(SIGNOFF_OUT).own
 	-{ $(MAKE) --no-print-directory own-checks-selftest $(FINAL_CHECKS) && \
-	   $(MAKE) --no-print-directory views-selftest; }; echo $$? > build/signoff/own_selftest.status
-	@echo "signoff: command $$(cat build/signoff/command.status), own checks $$(cat build/signoff/own_checks.status), self-tests $$(cat build/signoff/own_selftest.status)"
-	@test "$$(cat build/signoff/command.status)$$(cat build/signoff/own_checks.status)$$(cat build/signoff/own_selftest.status)" = 000
+	   $(MAKE) --no-print-directory views-selftest VIEWS_SIGNOFF=$(SIGNOFF_OUT); }; echo $$? > $(SIGNOFF_OUT).selftest
+	echo "command $$(cat $(SIGNOFF_OUT).command), own checks $$(cat $(SIGNOFF_OUT).own), self-tests $$(cat $(SIGNOFF_OUT).selftest)" \
+	  > $(SIGNOFF_STATUS)
+	@echo "signoff: $(CONFIG): $$(cat $(SIGNOFF_STATUS))"
 
 doc-pads: $(FINAL_DIR)/final.def
 	$(PAD_LIST) --out doc/pads.rst

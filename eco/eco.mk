@@ -63,7 +63,7 @@ ECO_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk WORK_HOME=$(ECO_PNR_DIR)
 ECO_STAGE_ENV = FLOW_SCRIPTS=$(LAYOUT_ROOT)/flow ECO_CELLS=$(abspath $(ECO_DIR)/new_cells.tcl) \
   FROZEN_CHAINS=$(PNR_DIR)/scan_chains.txt ECO_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
-  ECO_WINDOW_X=20 ECO_WINDOW_ROWS=3 ECO_MAX_MOVE=60 ECO_PATH_SETUP=0.6
+  ECO_WINDOW_X=20 ECO_WINDOW_ROWS=3 ECO_MAX_MOVE=60 ECO_PATH_SETUP=0.6 ECO_MAX_WIRE=300
 
 # The rules stand only in the make that builds 1.0, since the 1.0 rules that this
 # make calls for the ECO's folders have the same targets.
@@ -77,7 +77,10 @@ $(ECO_RESULTS)/6_eco.odb: $(PNR_RESULTS)/6_eco.odb $(ECO_DIR)/new_cells.tcl eco/
 # Final DEF, database, GDS and picture of the ECO, by the 1.0 rules
 ECO_FINAL = $(addprefix $(ECO_FINAL_DIR)/,final.odb final.def final.gds routed.png)
 
+# The make below takes the stage's database as old (-o), so the folder is
+# emptied first and every file is written from the new database.
 $(ECO_DIR)/final.done: $(ECO_RESULTS)/6_eco.odb
+	rm -rf $(ECO_FINAL_DIR)
 	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) FINAL_DIR=$(ECO_FINAL_DIR) \
 	  -o $(ECO_RESULTS)/6_eco.odb $(ECO_FINAL)
 	touch $@
@@ -92,3 +95,25 @@ eco-final: $(ECO_DIR)/final.done
 eco-fourstate-list: $(ECO_SRC)/patched
 	mkdir -p $(ECO_DIR)/fourstate
 	python3 tb/run_bench.py --design eco/design.json --file-list $(ECO_DIR)/fourstate/chip.f --out $(ECO_DIR)/fourstate
+
+# Equivalence of the ECO's final netlist to the patched RTL
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_DIR)/synth.done
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_FINAL_DIR)/final.v SYNTH_DIR=$(ECO_DIR)/synth \
+	  RTL_FILES="$$(echo $(ECO_SRC)/rtl/*.sv)"
+
+# The kit's extra DRC rules on the ECO's GDS, apart from the sign-off
+.PHONY: eco-extra-rules
+eco-extra-rules: $(ECO_DIR)/final.done
+	signoff run signoff/pwmc_eco1_extra.toml --only drc --out build/signoff/pwmc_eco1_extra
+
+# Unit benches of the patched copy
+.PHONY: eco-unit
+eco-unit: $(ECO_SRC)/patched
+	for unit in $(UNITS); do python3 $(ECO_SRC)/tests/unit/$$unit/run.py || exit 1; done
+
+# Proofs of the mutant survivors, on sign-off's mutant report of the ECO
+.PHONY: eco-survivor-proofs
+eco-survivor-proofs: $(ECO_SRC)/patched
+	python3 scripts/survivors/run.py --rtl $(ECO_SRC)/rtl --report build/signoff/pwmc_eco1/mutants \
+	  --work $(ECO_DIR)/survivors

@@ -236,37 +236,19 @@ proc hang_on_tree {iterm reference_net leaves_only} {
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
-# Connect the inputs
-# A net from a frozen register is that register's own output. Clock, reset and
-# scan enable come from the neighbour's tree: the nearest leaf or buffer with a
-# free load.
+# Connect the inputs from frozen registers, and the supplies
 foreach cell $eco_cells {
   lassign $cell name - pins
   set inst [find_inst $name]
-  set reference [find_inst [dict get $neighbour $name]]
   foreach {pin net_name} $pins {
-    if {[dict exists $outputs $net_name]} {
+    if {[dict exists $outputs $net_name] || $pin in {CLK RESET_B}} {
       continue
     }
-    set iterm [$inst findITerm $pin]
-    switch -- $pin {
-      CLK {
-        hang_on_tree $iterm [pin_net $reference CLK] 1
-      }
-      RESET_B {
-        hang_on_tree $iterm [pin_net $reference RESET_B] 0
-      }
-      default {
-        if {![dict exists $eco_inputs $net_name]} {
-          error "ECO: $name/$pin reads $net_name, which no cell drives"
-        }
-        lassign [dict get $eco_inputs $net_name] driver driver_pin
-        $iterm connect [pin_net [find_inst $driver] $driver_pin]
-      }
+    if {![dict exists $eco_inputs $net_name]} {
+      error "ECO: $name/$pin reads $net_name, which no cell drives"
     }
-  }
-  if {[$inst findITerm SCE] ne "NULL"} {
-    hang_on_tree [$inst findITerm SCE] [pin_net $reference SCE] 0
+    lassign [dict get $eco_inputs $net_name] driver driver_pin
+    [$inst findITerm $pin] connect [pin_net [find_inst $driver] $driver_pin]
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "POWER"} {
@@ -339,67 +321,6 @@ move_loads $fault_sync $fault_filtered {*u_reg_file*rsp_rdata*}
 set settle_from [pin_net [find_inst {u_core/u_reg_file/core_settle[1]$_DFF_PP0_}] Q]
 set settle_to [pin_net [find_inst {u_core/u_reg_file/core_settle[8]$_DFF_PP0_}] Q]
 move_loads $settle_from $settle_to ""
-
-# Put the new flops on the scan chain of their neighbour
-# Each group goes in behind its neighbour, in the order of the generated list.
-set chain_after [dict create]
-foreach cell $eco_cells {
-  lassign $cell name
-  set inst [find_inst $name]
-  if {[$inst findITerm SCD] ne "NULL"} {
-    dict lappend chain_after [dict get $neighbour $name] $inst
-  }
-}
-set insertions {}
-dict for {reference flops} $chain_after {
-  set previous [find_inst $reference]
-  set out [pin_net $previous Q]
-  set next_scan {}
-  foreach load [sinks $out] {
-    if {[[$load getMTerm] getName] eq "SCD" && [lsearch -exact $flops [$load getInst]] < 0} {
-      lappend next_scan $load
-    }
-  }
-  if {[llength $next_scan] != 1} {
-    error "ECO: $reference feeds [llength $next_scan] scan inputs"
-  }
-  foreach flop $flops {
-    [$flop findITerm SCD] connect [pin_net $previous Q]
-    set previous $flop
-  }
-  set next_scan [lindex $next_scan 0]
-  $next_scan disconnect
-  $next_scan connect [pin_net $previous Q]
-  lappend insertions $reference [lmap flop $flops {$flop getName}]
-  puts "ECO: [llength $flops] flops on the scan chain behind $reference"
-}
-
-# Write the scan chains with the new flops
-set chains_in [open $::env(FROZEN_CHAINS)]
-set chains_out [open $::env(ECO_CHAINS) w]
-set position -1
-set chain ""
-while {[gets $chains_in line] >= 0} {
-  if {[string match #* $line]} {
-    puts $chains_out $line
-    continue
-  }
-  lassign $line line_chain - instance
-  if {$line_chain ne $chain} {
-    set chain $line_chain
-    set position -1
-  }
-  puts $chains_out "$chain [incr position] $instance"
-  foreach {reference names} $insertions {
-    if {[db_name $reference] eq [db_name $instance]} {
-      foreach name $names {
-        puts $chains_out "$chain [incr position] [string map {\\ {}} $name]"
-      }
-    }
-  }
-}
-close $chains_in
-close $chains_out
 
 # Make room beside each new cell
 # Filler cells within a window of the cell are taken out and noted. Those that
@@ -489,6 +410,123 @@ proc place_new_cells {cells} {
   }
 }
 place_new_cells $created
+
+# Hang the placed flops on their trees
+# Clock, reset and scan enable come from the neighbour's tree: the nearest leaf
+# or buffer with a free load, found from where the flop now stands.
+foreach inst $created {
+  if {[$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set reference [find_inst [dict get $neighbour [string map {\\ {}} [$inst getName]]]]
+  hang_on_tree [$inst findITerm CLK] [pin_net $reference CLK] 1
+  hang_on_tree [$inst findITerm RESET_B] [pin_net $reference RESET_B] 0
+  hang_on_tree [$inst findITerm SCE] [pin_net $reference SCE] 0
+}
+
+# Put the new flops on the scan chains
+# The chains must stay within one flop of each other, so each chain takes its
+# share of the new flops. Each flop goes in behind the nearest frozen flop of a
+# chain that still has room, never behind a chain's last flop, and flops that
+# share a place in a chain follow one another.
+set chain_of [dict create]
+set chain_lengths [dict create]
+set chain_last [dict create]
+set chains_in [open $::env(FROZEN_CHAINS)]
+while {[gets $chains_in line] >= 0} {
+  if {[string match #* $line]} {
+    continue
+  }
+  lassign $line chain - instance
+  dict set chain_of $instance $chain
+  dict incr chain_lengths $chain
+  dict set chain_last $chain $instance
+}
+close $chains_in
+set new_flops {}
+foreach inst $created {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lappend new_flops $inst
+  }
+}
+set total [expr {[llength $new_flops] + [tcl::mathop::+ {*}[dict values $chain_lengths]]}]
+set chains [lsort -integer [dict keys $chain_lengths]]
+set room [dict create]
+foreach chain $chains {
+  set share [expr {$total / [llength $chains] + ($chain < $total % [llength $chains] ? 1 : 0)}]
+  dict set room $chain [expr {$share - [dict get $chain_lengths $chain]}]
+}
+set places [dict create]
+foreach flop $new_flops {
+  lassign [centre $flop] x y
+  set best ""
+  dict for {instance chain} $chain_of {
+    if {[dict get $room $chain] <= 0 || [dict get $chain_last $chain] eq $instance} {
+      continue
+    }
+    lassign [centre [find_inst $instance]] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $instance
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no chain has room for [$flop getName]"
+  }
+  dict incr room [dict get $chain_of $best] -1
+  dict lappend places $best $flop
+  puts [format "ECO: %s on chain %d behind %s, %.1f um away" [$flop getName] [dict get $chain_of $best] $best \
+    [expr {$best_distance / 1000.0}]]
+}
+set insertions {}
+dict for {reference flops} $places {
+  set previous [find_inst $reference]
+  set next_scan {}
+  foreach load [sinks [pin_net $previous Q]] {
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      lappend next_scan $load
+    }
+  }
+  if {[llength $next_scan] != 1} {
+    error "ECO: $reference feeds [llength $next_scan] scan inputs"
+  }
+  foreach flop $flops {
+    [$flop findITerm SCD] connect [pin_net $previous Q]
+    set previous $flop
+  }
+  set next_scan [lindex $next_scan 0]
+  $next_scan disconnect
+  $next_scan connect [pin_net $previous Q]
+  lappend insertions $reference [lmap flop $flops {$flop getName}]
+}
+
+# Write the scan chains with the new flops
+set chains_in [open $::env(FROZEN_CHAINS)]
+set chains_out [open $::env(ECO_CHAINS) w]
+set position -1
+set chain ""
+while {[gets $chains_in line] >= 0} {
+  if {[string match #* $line]} {
+    puts $chains_out $line
+    continue
+  }
+  lassign $line line_chain - instance
+  if {$line_chain ne $chain} {
+    set chain $line_chain
+    set position -1
+  }
+  puts $chains_out "$chain [incr position] $instance"
+  foreach {reference names} $insertions {
+    if {[db_name $reference] eq [db_name $instance]} {
+      foreach name $names {
+        puts $chains_out "$chain [incr position] [string map {\\ {}} $name]"
+      }
+    }
+  }
+}
+close $chains_in
+close $chains_out
 
 # Put back the fillers that no new cell covers
 # Each round's new fillers take a prefix of their own, so no name is used twice.
@@ -631,7 +669,9 @@ proc eco_slack {delay} {
 # Repair the ECO's own paths on the routed wires, if they need it
 # The new paths must not be the chip's worst: setup through the new cells is
 # held to ECO_PATH_SETUP, the frozen design's sign-off slack with a margin.
-# Only the new cells and their nets can change, so no frozen path does.
+# Only the new cells and their nets can change, so no frozen path does. The
+# filter's output crosses the die to the edge path, and a single gate drove it
+# with 1.8 ns of slew, so long new wires are buffered first.
 set setup [eco_slack max]
 set hold [eco_slack min]
 puts [format "ECO: routed, the new cells' paths have setup %.3f ns and hold %.3f ns" $setup $hold]
@@ -643,6 +683,7 @@ if {$setup < $::env(ECO_PATH_SETUP) || $hold < $::env(ECO_HOLD_MARGIN)} {
   global_route -start_incremental
   protect_frozen 1
   if {$setup < $::env(ECO_PATH_SETUP)} {
+    repair_design -max_wire_length $::env(ECO_MAX_WIRE)
     repair_timing -setup -setup_margin $::env(ECO_PATH_SETUP) -sequence sizeup,buffer -skip_last_gasp
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
