@@ -138,8 +138,9 @@ def check_gds(args):
         if count == 0:
             raise Miss(f"no fill on {name}")
     if args.report:
-        recorded = json.loads(need(args.report).read_text()).get("inputs", {}).get("build/flow/final.gds")
-        print(f"GDS: sign-off read final.gds with sha256 {recorded}")
+        key = os.path.relpath(os.path.abspath(final), os.getcwd())
+        recorded = json.loads(need(args.report).read_text()).get("inputs", {}).get(key)
+        print(f"GDS: sign-off read {key} with sha256 {recorded}")
         if recorded != digest:
             raise Miss("the GDS is not the one that sign-off checked")
 
