@@ -441,8 +441,9 @@ def signoff_report(args):
     path = need(Path(args.signoff) / "report.json")
     report = json.loads(path.read_text())
     digest = hashlib.sha256(need(args.odb).read_bytes()).hexdigest()
-    recorded = report.get("inputs", {}).get("build/flow/final.odb")
-    print(f"Sign-off: {path} read final.odb {recorded}, the views' is {digest}", flush=True)
+    key = os.path.relpath(os.path.abspath(args.odb), os.getcwd())
+    recorded = report.get("inputs", {}).get(key)
+    print(f"Sign-off: {path} read {key} {recorded}, the views' is {digest}", flush=True)
     if recorded != digest:
         raise Miss("sign-off checked another layout than the views were written from")
     return report
