@@ -343,3 +343,53 @@ buffers and repairs.
      - 0
      - 2.580
      - 17-closing-signoff.rst
+   * - 18a ECO, settle flops in their region
+     - c2f6e30 with the first stage
+     - ECO stage, legalizer failed (DPL-0036)
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - n/a
+     - 2.580
+     - 18-eco-fault-filter.rst
+   * - 18b ECO, repair before routing
+     - c2f6e30 with a second stage
+     - ECO stage, 179 hold buffers over the die, 13 overlaps (DPL-0033)
+     - -0.182 (flow, estimate)
+     - -0.243 (flow)
+     - +0.081 (flow)
+     - n/a
+     - n/a
+     - 2.580
+     - 18-eco-fault-filter.rst
+   * - 18c ECO, repair after routing (records 18c to 18f)
+     - 5b01da4
+     - GDS, whole sign-off of the ECO: clock slew 58.3 ps, chains unbalanced
+     - +0.556
+     - 0
+     - +0.077
+     - n/a
+     - 0 (main rules)
+     - 2.580
+     - 18-eco-fault-filter.rst
+   * - 18d ECO, trees after placement, chains shared out, long wires buffered
+     - 814b917 (development run)
+     - ECO stage and final DEF; floorplan and scan check
+     - +0.311 (flow, extracted)
+     - 0
+     - +0.081 (flow, extracted)
+     - n/a
+     - not run
+     - 2.580
+     - 18-eco-fault-filter.rst
+   * - 18 fault filter ECO (final)
+     - 814b917; closing run from a clean checkout
+     - GDS, whole sign-off of 1.0 and 1.1
+     - +0.563
+     - 0
+     - +0.077
+     - n/a
+     - 0
+     - 2.580
+     - 18-closing-signoff.rst
