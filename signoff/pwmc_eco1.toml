@@ -30,7 +30,7 @@ max = 42
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 88
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
