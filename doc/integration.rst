@@ -251,7 +251,7 @@ the corner voltages.
 
    * - Rail
      - Limit
-     - Closing run (run 17)
+     - Closing run of 1.0 (run 17, commit 143a72b)
    * - VDD
      - 3%
      - 0.385%

@@ -573,7 +573,7 @@ models.
 Results of the routed layout
 ----------------------------
 
-The table gives the sign-off figures of run 17, the closing run, which
+The table gives the sign-off figures of run 17 (commit 143a72b), the closing run of 1.0, which
 ``make signoff`` rebuilt from a clean checkout. Sign-off ran every check on
 it, in both modes at all three corners, with parasitics extracted afresh.
 

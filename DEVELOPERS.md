@@ -15,6 +15,7 @@ This page holds the team's house rules. Read it before your first change.
 | `scripts/` | The project's own checks, those that sign-off does not make |
 | `signoff/` | Sign-off configuration, the locked limits and the list of open items |
 | `doc/` | Specification, interface description, integration notes, pad list, floorplan note and design review record, in reStructuredText |
+| `eco/` | The ECO of release 1.1: patches to a copy of the frozen sources, its design file, the layout stage on the routed 1.0 database and its make include |
 | `runs/` | The table of layout runs and a record of each run that decided something |
 | `tools/` | Everything that names the team's synthesis, layout, simulation and equivalence tools |
 
@@ -62,6 +63,18 @@ Change `tools/` in commits of its own.
 - Say what was run and what was not, and mark figures that rest on an
   abstract or typical-only model as estimates. Never make up an author,
   date, review, result or experiment.
+
+## Changes to a frozen release
+
+Release 1.0 is frozen: its RTL, model, bench, cases, constraints and flow
+scripts stay as they are, so that `make` rebuilds its layout exactly. A
+later change is an ECO. Its RTL, model, case, test and document changes are
+patches in `eco/`, in name order, which `make eco-source` applies to a copy
+under `build/eco/src`. Change a patch by editing that copy and writing the
+patch again with `diff -ruN` against the copy before it, and give each
+patch a description at its top that says why each 1.0 test changed. The
+layout change is a script on the routed 1.0 database (`eco/layout.tcl`),
+and the ECO has its own sign-off configuration with a `[frozen]` table.
 
 ## Run records
 
