@@ -1,6 +1,177 @@
-==========================
-Release notes, version 1.0
-==========================
+=============
+Release notes
+=============
+
+Version 1.1
+===========
+
+Version 1.1 adds a glitch filter on ``fault_n``. In the car the pin is the
+wired-OR of the eight power stages' fault outputs, and switching couples low
+pulses of up to 40 ns onto it. In 1.0 each such pulse turned all sixteen
+PWM pads low until the next trough, for up to a whole carrier period, which
+is an audible click on every channel. The filter ignores pulses of 6 clk
+periods (42.9 ns) or shorter and acts on every pulse of 9 periods (64.3 ns)
+or longer (the fault filter section of the specification). FAULT_REQ in
+the LIVE register still reads the synchronized pin.
+
+The change is an ECO on the routed layout of 1.0. The 1.0 sources stay as
+they are, and ``make`` rebuilds the 1.0 layout exactly (the same final DEF
+as run 17). The RTL, model, case, bench and document changes are patches in
+``eco/`` that ``make eco-source`` applies to a copy. The stage
+``eco/layout.tcl`` adds the filter's cells to the routed 1.0 database beside
+the fault synchronizer, hangs the new flops on nearby clock leaves and puts
+them on the scan chains, and reroutes the touched nets. 1.0 has no spare
+cells, so this is not a metal-only change. The record is
+``runs/18-eco-fault-filter.rst``.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Source
+   * - RTL: 1.0's, frozen at commit 942f691, with ``eco/01-fault-filter.patch``
+     - ``make eco-source``, into ``build/eco/src``
+   * - Layout, closing run
+     - run 18, ``make signoff`` from a clean checkout of commit 814b917
+   * - Hand-off views
+     - from the ECO's database: GDS with seal ring and fill, LEF abstract,
+       Liberty at three corners, netlists with and without fill, SPEF for
+       each corner, constraints of both modes, scan chain list, each read
+       back
+   * - Documents
+     - the specification, interface description and integration notes of
+       the patched copy; pad list and floorplan note from run 18
+
+How it was verified
+-------------------
+
+* The chip bench's new run ``fault``: low pulses of 1 to 7.5 clk periods at
+  eight phases never change a pad, FAULT or ``irq_n``; pulses of 7.5 to 64
+  periods turn every pad low from the tenth edge after the first edge that
+  samples them; high pulses during a fault are ignored; releases take
+  effect at a trough; short pulses under 192 kHz audio leave the audio as
+  the model plays it; FAULT, FAULT_REQ and ``irq_n`` are read over the ring;
+  core and pad resets with ``fault_n`` low through them or changing just
+  after them. The latency run's fault windows move seven cycles; the
+  throughput (32 edges per carrier) and latency (spread 0.305 cycles)
+  figures are unchanged.
+* Coverage 100% of lines and branches, gate-level runs on both netlists,
+  the unit benches of the patched copy, and the own checks on the ECO's
+  layout (scan shift through every chain, the four-state runs, bank read
+  paths, routing layers, current density, floorplan and scan check).
+* Equivalence of the ECO's final netlist to the resynthesized patched RTL,
+  by sign-off (``equiv``) and by the team's equivalence tool.
+* ``frozen`` against the routed 1.0 database: ports, pins, pin order,
+  outline and placement kept.
+
+Frozen figures
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 18
+     - Goal
+   * - Cells added
+     - 32 (the filter's 21 synthesized cells and 11 buffers)
+     - at most 42
+   * - Cells moved, removed, resized
+     - 0, 0, 0
+     - 0 moved
+   * - Nets rerouted
+     - 70
+     - at most 88
+
+Filler cells that made room for the new cells are not counted: 262 were
+taken out and 15 new ones fill the gaps that the new cells left.
+
+Verdict
+-------
+
+The closing run's sign-off of the ECO ended
+``SIGNOFF OPEN pwmc_eco1 (not signed off): 28 passed; open: mutants, routing``.
+The release run on the same layout (``signoff run signoff/pwmc_eco1.toml
+--release``) ended ``SIGNOFF FAIL pwmc_eco1 (not signed off): 29 passed; failed: mutants, routing``.
+The two failed items are the known misses below; every other check passed,
+the ``frozen`` check, the ECO's size goals and the record of the closing
+run's figures included.
+
+Known misses
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Mutants over all modules
+     - 25 of 30 caught, 26 needed
+     - The same five survivors as in 1.0; none in the filter, whose one
+       drawn mutant is caught. ``scripts/survivors/run.py`` proves that
+       each changes no output. Sign-off's own proof runs under a fixed 20 s
+       CPU limit that ``patience`` does not lengthen (a ``tool:`` row).
+   * - Signal routing above Metal5
+     - 36 port nets on TopMetal2
+     - Sign-off counts the bond pads of the pad ring as routing, as in 1.0.
+
+Weaknesses
+----------
+
+* A short fault pulse in the first nine cycles after a core reset merges
+  with the filter's reset state and sets FAULT and ``irq_n``. The pads are
+  low through the first carrier period in any case.
+* The bench drives pins clear of clock edges, so the 7 and 8 period pulses,
+  whose outcome the synchronizer's sampling decides, are argued in the
+  specification and not simulated.
+* The 12-cycle bound holds with the layout's delays (81.9 ns, 11.5 periods,
+  at the slow corner). The port budgets alone (7.142 ns from the pin to the
+  synchronizer, 12 ns clock-to-out) would allow 88.5 ns with this layout's
+  clock insertion.
+* Clock pin slew rose from 55.3 to 58.1 ps (limit 150 ps), at the filter's
+  own flops and their neighbours on two 1.0 clock leaves.
+* Four of the ECO's scan links run 130 to 510 um, since the chains must stay
+  within one flop of each other.
+* The weaknesses of 1.0 below stand, except the two that 1.1 answers: the
+  current density fall is traced (``runs/17-current-density.rst``), and
+  the kit's extra DRC rules ran once, on the ECO's GDS of development
+  run 18c: they break one rule, GFil.j, with 13,375 markers where the
+  project's poly fill crosses its Activ fill with end caps under 0.18 um.
+  The fill is 1.0's, so 1.0's GDS carries the same kind of marker. The
+  rule stands in ``signoff/pending``; the fix changes the fill of both
+  releases and is left to the next change.
+
+Figures
+-------
+
+.. list-table:: Closing run, run 18, the ECO's sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, slow corner
+     - +0.563 ns
+   * - Hold, worst of both modes
+     - +0.077 ns
+   * - clk skew and latency, slow corner
+     - 0.141 ns, 2.02 ns
+   * - Port skew, clock pin slew at the typical corner
+     - 0.076 ns, 58.1 ps
+   * - Static drop
+     - 0.385% on VDD, 0.443% on VSS
+   * - Power in the workload's steady window
+     - 71.47 mW
+   * - Synthesized cells, placed cells, utilization
+     - 37,422, 51,452, 57.7%
+   * - Wire length
+     - 3.30 m
+
+Version 1.0
+===========
 
 Version 1.0 is the first hand-off of Chegutu-PWMC: the full chip with its
 72-pad ring, routed, sealed and filled, with the views that chip
@@ -9,7 +180,7 @@ two items on its pending list, and the release bars, under which nothing
 may be open, are not met.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +200,7 @@ Contents
        integration notes, pad list, floorplan note, design review record
 
 Verdict
-=======
+-------
 
 The closing run's whole sign-off ended
 ``SIGNOFF OPEN pwmc (not signed off): 27 passed; open: mutants, routing``.
@@ -40,7 +211,7 @@ The two failed items are the known misses below; every other check passed,
 the record of the closing run's figures included.
 
 Known misses
-============
+------------
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +224,8 @@ Known misses
      - The five survivors change no output. Sign-off's proof stops after
        20 s of CPU on a design of this size, so it decides none of them.
        The project proved each of them with a module-level proof of its
-       own, and no test at the pins can catch them.
+       own (committed in 1.1 as ``scripts/survivors/``), and no test at the
+       pins can catch them.
    * - Signal routing above Metal5
      - 36 port nets on TopMetal2
      - Sign-off counts the bond pads of the pad ring as routing. Every
@@ -61,7 +233,7 @@ Known misses
        routing-layer check holds.
 
 Weaknesses
-==========
+----------
 
 * The memories' clock pins arrive 0.545 ns before the mean of the
   registers at the slow corner, against 0.5 ns designed, and the lead
@@ -75,7 +247,8 @@ Weaknesses
   the density rules ask for, by the project's own count.
 * The worst element of the supply grid carries 18.7% of its DC current
   limit, where run 16 read 54.2% on a Metal1 rail; the cause of the
-  difference was not traced.
+  difference was not traced at this release (traced in 1.1 to the clock
+  tree's spread).
 * The tester inputs' delay chains are not held beside their pads.
   Placement puts them where timing puts them, 240 to 1,150 um from the
   pad, and the pull of repair chains into regions can carry one into the
@@ -85,7 +258,7 @@ Weaknesses
   scan mode and no hold arcs.
 
 Figures
-=======
+-------
 
 .. list-table:: Closing run, run 17
    :header-rows: 1

@@ -11,66 +11,86 @@ PWM pads (BD modulation, two legs for each external full bridge).
 Configuration and the coefficient table arrive over a daisy-chained
 register ring.
 
-![Routed chip, run 17](doc/layout.png)
+![Routed chip, run 18](doc/layout.png)
 
-The routed chip (run 17, commit 143a72b): eight SRAM banks in two tiers along the
+The routed chip (run 18, commit 814b917): eight SRAM banks in two tiers along the
 north and south edges with their pins toward the centre, the crossbar and
 lanes in the middle, TDM pads on the west and PWM pads on the east.
 
-Release 1.0. The release notes give what it holds, its verdict and its
-known misses. Its release run (`signoff run --release`, `runs/17-release.rst`)
-ended `SIGNOFF FAIL pwmc (not signed off): 28 passed; failed: mutants,
-routing`: at a release the two open items below fail.
+Release 1.1 is the current release. It adds a glitch filter on `fault_n`
+(the fault filter section of the specification), so that the short pulses
+that switching couples onto the fault line no longer turn the PWM pads low.
+The filter went in as an ECO on the routed layout of release 1.0: the 1.0
+sources are unchanged and `make` still rebuilds the 1.0 layout exactly, the
+RTL, model, case and test changes are patches in `eco/`, and a scripted
+stage adds the filter's cells to the routed 1.0 database. The release notes
+give what each release holds, its verdict and its known misses. The release
+run of 1.1 (`signoff run signoff/pwmc_eco1.toml --release`,
+`runs/18-release.rst`) ended `SIGNOFF FAIL pwmc_eco1 (not signed off): 29 passed; failed: mutants, routing`: at a release the two open items
+below fail.
 
 ## Targets and results
 
-The figures come from the closing run (`runs/17-closing-signoff.rst`): one
-`make signoff` from a clean checkout of commit 143a72b with an empty build
-folder, which rebuilt synthesis, the layout, fill and GDS and the hand-off
-views, ran the whole sign-off with the locked limits compared
-(`--record`, `runs/signoff.csv`) in both modes at all three corners, and
-the project's own checks. Sign-off ended
-`SIGNOFF OPEN pwmc (not signed off): 27 passed; open: mutants, routing`.
-**The chip is not signed off**: every other check passes, and the two open
-items stand in `signoff/pending` with their figures, so sign-off ends
-SIGNOFF OPEN, not SIGNOFF PASS.
+The figures come from the closing run of 1.1 (`runs/18-closing-signoff.rst`):
+one `make signoff` from a clean checkout of commit 814b917 with no build
+folder. It rebuilt the 1.0 layout to GDS (its final DEF is identical to run
+17's), applied the ECO, and ran the whole sign-off of both configurations
+(`signoff/pwmc.toml` for 1.0, `signoff/pwmc_eco1.toml` for 1.1) with the
+locked limits compared, in both modes at all three corners, and the
+project's own checks on both layouts. The ECO's sign-off ended
+`SIGNOFF OPEN pwmc_eco1 (not signed off): 28 passed; open: mutants, routing`,
+and the 1.0 sign-off the same as for release 1.0. **The chip is not signed
+off**: every other check passes, and the two open items stand in
+`signoff/pending` with their figures, so sign-off ends SIGNOFF OPEN, not
+SIGNOFF PASS. One own check of that run stopped on a fault of its own
+(the view checks against sign-off looked up the 1.0 layout's file names);
+it was fixed in commit e00caf2 and passed on the same build, as the record
+says.
 
-| Target (specification) | Required | Run 17 (143a72b) | Status |
+| Target (specification) | Required | Run 18 (814b917) | Status |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV, 200 ps setup uncertainty | 140 MHz (7.142 ns) | setup +0.557 ns; recovery passes | met |
+| Core clock at the slow corner, 5% OCV, 200 ps setup uncertainty | 140 MHz (7.142 ns) | setup +0.563 ns; recovery passes | met |
 | Hold at the fast corner, 50 ps uncertainty | >= 0 | +0.077 ns, worst of both modes (`func` and `scan`, fast) | met |
 | Scan shift at 25 MHz on the clk pad | >= 0 | setup +16.78 ns; hold and removal pass, `rst_n` included | met |
 | BCLK 24.576 MHz, ring clock 12.5 MHz, asynchronous | every crossing bounded | crossings (500) and constrained pass | met |
 | TDM input delay to BCLK | 18 ns max, 2 ns min | sdc passes | met |
 | Ring input and output delay | 35 ns | sdc passes | met |
-| PWM clock-to-out from the clk pad into 10 pF | <= 12 ns | met (output delay -4.858 ns) | met |
-| Clock slew (typical) and port skew | 150 ps; 2%/3% of the period | 55.3 ps; port skew 0.076 ns | met |
+| PWM clock-to-out from the clk pad into 10 pF | <= 12 ns | 7.66 ns at the slow corner (output delay -4.858 ns) | met |
+| Clock slew (typical) and port skew | 150 ps; 2%/3% of the period | 58.1 ps; port skew 0.076 ns | met |
 | Slew, capacitance, fanout | Liberty limits | electrical passes, no pin over | met |
 | Bank read, every bank to every lane | 5 cycles | 5 registers deep for every bank, worst hop +1.01 ns from a macro clock to its data (floorplan note) | met |
-| Near-square core at 52% utilization | 52% | 51.96%, 1,606.08 x 1,606.50 um; die 5,425,023 um2 (at most 5,425,100) | met |
+| Near-square core at 52% utilization | 52% | 52.06% with the patched RTL (51.96% for 1.0), 1,606.08 x 1,606.50 um; die 5,425,023 um2 (at most 5,425,100) | met |
 | 72 pads, 18 a side, pinout | as specified | `scripts/check_floorplan.py` and `flow/pad_list.py` pass | met |
 | Signal routing on Metal1 to Metal5 | Metal5 at most | every wire on Metal1 to Metal5 (`scripts/routing_layers.py`) | met, sign-off item open (tool) |
 | Static IR drop per rail | <= 3% | 0.385% on VDD, 0.443% on VSS, with the supply pads as sources | met |
 | Grid within DC current limits | every element | every element of sign-off's grid model within its limit, worst 18.7% (a TopMetal2 pad pin), by `scripts/current_density.py` | met |
-| GDS with seal ring and fill, DRC and LVS | clean | DRC (3 of 3) and LVS (24 of 24) pass (the kit's extra rules left out, as at a release) | met |
-| Power in the workload's steady window | reported | 71.39 mW at the typical corner | reported |
+| GDS with seal ring and fill, DRC and LVS | clean | DRC (3 of 3) and LVS (24 of 24) pass; the kit's extra rules, run once apart on the GDS of run 18c: one rule broken, GFil.j, 13,375 markers in the project's poly fill (`signoff/pending`) | main rules met, one extra rule open |
+| Power in the workload's steady window | reported | 71.47 mW at the typical corner | reported |
 | Throughput at 192 kHz | 32 edges per carrier | 32 (RTL bench) | met |
 | Fixed latency, spread over restarts | <= 1 cycle | 0.305 at 192 kHz, 0.445 at 48 and 96 kHz (RTL bench) | met |
-| Size | about 31,000 cells | 37,294 synthesized with three lanes (planned size, see below) | met as planned |
+| Fault pulses of 6 clk periods or shorter | never act | pads, FAULT and `irq_n` unchanged at every phase tested (bench run `fault`); one exception in the first nine cycles after a core reset (specification) | met, with that exception |
+| Fault of 9 clk periods or longer | every pad low within 12 cycles | at the 10th clk edge after the first sampling edge (bench); 81.9 ns, 11.5 periods, at the slow corner from the layout's delays | met |
+| Size | about 31,000 cells | 37,422 synthesized with three lanes (planned size, see below) | met as planned |
 | Coverage | 90% lines and branches | 100% and 100% | met |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | open |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30, 16 of 20; the five survivors proved to change no output (`scripts/survivors/`) | open |
 | Gate-level simulation | every run, every start | every run passes on the synthesized and the final netlist, from three random starts and all ones | met |
+| ECO on the 1.0 layout | 1.0 cells stay | 32 cells added (at most 42), 0 moved, 0 resized, 70 nets rerouted (at most 88), ports, pins, pin order, outline and placement of 1.0 kept (`frozen`) | met |
 
 The specification's first estimate was about 31,000 cells. The planned
 size is about 37,300 cells with three filter lanes, the count that fixed
-the outline at RTL freeze, and the synthesized netlist has 37,294. The
-locked limits' 62,000 cells is a ceiling, twice the first estimate, and
-sign-off holds the synthesized count to 1.5 times it.
+the outline at RTL freeze; the frozen RTL synthesizes to 37,294 cells and
+the patched RTL to 37,422. The locked limits' 62,000 cells is a ceiling,
+twice the first estimate, and sign-off holds the synthesized count to 1.5
+times it.
 
 Clock tree figures of the same run, sign-off's unless named: clk latency
 2.02 ns and skew 0.141 ns at the slow corner; the registers' clock pins
 span 2.074 to 2.217 ns, while the memories' clock pins arrive 0.545 ns
-earlier on average (0.5 ns designed, the project's clock report).
+earlier on average (0.5 ns designed, the project's clock report). Setup
+and hold are no thinner than 1.0's (+0.557 and +0.077 ns). The clock slew
+is 2.8 ps above 1.0's 55.3 ps: the filter's flops hang on the two 1.0
+clock leaves nearest them, whose extra load raised their pins' slew, the
+filter's own state flop being the worst at 58.1 ps (limit 150 ps).
 
 ## What is closed and what is open
 
@@ -85,24 +105,37 @@ gate-level, antenna, grid, power and drop checks, DRC and LVS; the scan
 shift through all three chains, the four-state run of the RTL and of the
 final netlist, the bank read paths, the routing layers, the grid's current
 densities and the pad ring against the pinout by the project's own checks;
-the hand-off views, each read back by the tool that uses it.
+the hand-off views, each read back by the tool that uses it. For 1.1 the
+same, on the ECO's layout, with the fault filter's tests, the ECO netlist
+proved equal to the patched RTL by sign-off and by the team's equivalence
+tool, and the `frozen` check with its goals.
 
-Open: one mutant short of the bar (25 of 30). Each of the five survivors
-was proved to change no output by a module-level proof of the project's own,
-where sign-off's proof stops after 20 s of CPU on this design; the pending
-row gives the three attempts. And the top-layer item, where sign-off counts
-the bond pads of the pad ring as routing above Metal5 (`tool:`, with
-`scripts/routing_layers.py` standing in).
+Open: one mutant short of the bar (25 of 30) in both releases. The five
+survivors are the same mutations in both; `scripts/survivors/run.py`
+proves for each that it changes no output and sees a nearby control
+differ, where sign-off's proof runs under a fixed 20 s CPU limit that its
+`patience` setting does not lengthen (a `tool:` row). And the top-layer
+item, where sign-off counts the bond pads of the pad ring as routing above
+Metal5 (`tool:`, with `scripts/routing_layers.py` standing in). Apart from
+the sign-off, the kit's extra DRC rules find 13,375 markers of one rule,
+GFil.j, where the project's poly fill crosses its Activ fill with end caps
+under 0.18 um; the fill is 1.0's, and its fix is left to the next change
+(`runs/18-eco-fault-filter.rst`).
 
 Weaknesses: the memory clock lead spreads from 0.40 to 0.68 ns across the
-banks at the tree stage, on estimated wires, about the designed 0.5 ns; the
-flow's estimates before routing use per-layer capacitance fitted on run 16
-(15.6% mean error per net), and read setup worse than the routed wires;
-the ECO's hold repair after sizing up clock leaves has not run on a case
-that needs it; the lowest 800 um window of Metal2 holds 26.08% against the
-25% needed, by the project's own count; the current density fell from a
-worst of 54.2% (run 16) to 18.7% without the cause being traced. The kit's
-extra DRC rules were not run.
+banks at the tree stage, on estimated wires, about the designed 0.5 ns;
+the flow's estimates before routing use per-layer capacitance fitted on
+run 16 (15.6% mean error per net), and read setup worse than the routed
+wires; the 1.0 ECO stage's hold repair after sizing up clock leaves has not
+run on a case that needs it; the lowest 800 um window of Metal2 holds
+26.08% against the 25% needed, by the project's own count. For 1.1: a
+short fault pulse in the first nine cycles after a core reset sets FAULT
+(the pads are low then anyway); the bench drives pins clear of clock edges,
+so the 7 and 8 period cases where sampling decides are argued, not
+simulated; four of the ECO's scan links run 130 to 510 um, since the chains
+must stay balanced; the clock slew figure above. The fall of the grid's
+worst current density from 54.2% (run 16) to 18.7% is now traced to the
+clock tree's spread (`runs/17-current-density.rst`).
 
 The chip is one flat level with no hardened partition, so sign-off's own
 timing of the whole layout is its flat timing, and the project has no
@@ -110,7 +143,7 @@ separate flat-timing script.
 
 The RTL is frozen at commit 942f691, with the outline it fixes (core
 1,606.08 x 1,606.50 um, die 2,326.08 x 2,332.26 um), as the specification
-states.
+states. Release 1.1 changes it only through the patches in `eco/`.
 
 ## Layout of the repository
 
@@ -125,6 +158,7 @@ states.
 | `scripts/` | The project's own checks that sign-off does not make |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface description, integration notes, pad list, floorplan note, design review record, release notes |
+| `eco/` | The fault filter ECO of release 1.1: patches to a copy of the frozen sources, its design file, the layout stage on the routed 1.0 database |
 | `runs/` | Table and records of the layout runs |
 | `tools/` | Everything that names the team's synthesis, layout, simulation and equivalence tools |
 
@@ -142,11 +176,15 @@ with `tool:`, and `scripts/routing_layers.py` stands in.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks on the RTL, the vectors held to their generator, synthesis, placement through global placement with the flow's checks, the floorplan check, equivalence of the placed netlist and sign-off's early constraint checks |
+| `make ci` | The test command: sign-off's function checks on the RTL, the ECO's lock, design and bench checks on its patched copy, the vectors of both held to their generators, synthesis, placement through global placement with the flow's checks, the floorplan check, equivalence of the placed netlist and sign-off's early constraint checks |
 | `make unit` | The four unit benches |
 | `make synth`, `make place` | Synthesis and placement |
-| `make signoff` | Everything from a clean checkout to GDS, the hand-off views, then the whole sign-off with `--record` and the project's own checks with their self-tests |
-| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists, constraints and scan chain list in `build/views/`, each read back (`views-check`) |
+| `make signoff` | Everything from a clean checkout to GDS for 1.0 and for the ECO of 1.1, the hand-off views of both, then the whole sign-off of both with `--record`, the project's own checks with their self-tests, the survivor proofs, the ECO netlist's equivalence and the patched unit benches |
+| `make eco-source`, `make eco-layout`, `make eco-final` | The patched copy of 1.1's sources, the ECO stage on the routed 1.0 database, and its final DEF, database and GDS in `build/eco/` |
+| `make eco-function`, `make eco-unit` | Sign-off's function checks and the unit benches on the patched copy |
+| `make survivor-proofs`, `make eco-survivor-proofs` | The proofs of the mutant survivors, after sign-off's mutant check of 1.0 or 1.1 |
+| `make eco-extra-rules` | The kit's extra DRC rules on the ECO's GDS, apart from the sign-off (over an hour) |
+| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists, constraints and scan chain list in `build/views/`, each read back (`views-check`); `make signoff` writes 1.1's in `build/eco/views/` |
 | `make views-signoff`, `make views-selftest` | The views against a sign-off run of the same layout, and each read-back on a bad input |
 | `make doc-pads` | The pad list, `doc/pads.rst`, from the final DEF, checked against the pinout |
 | `make doc-picture` | The small picture of the routed chip above, `doc/layout.png`, from the final DEF |
