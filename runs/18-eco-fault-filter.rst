@@ -148,6 +148,7 @@ end caps under 0.18 um. The fill is part of the frozen 1.0 flow, so 1.0's
 GDS carries the same kind of marker (the rules were not run on it). The
 fix, poly fill kept clear of the Activ fill with the density rules checked
 again, changes the GDS of both releases and is left to the next change;
-the rule stands in ``signoff/pending``. A run on the final GDS was started
-and had not ended when this release closed.
+the rule stands in ``signoff/pending``. A second run, on the final GDS of
+run 18, had finished every deck but the one that holds GFil.j, without a
+marker, when this release closed; that deck was still running.
 
