@@ -55,7 +55,9 @@ neighbour, and the legalizer failed:
    [ERROR DPL-0036] Detailed placement failed.
 
 The region is full near ``core_settle``, and taking out fillers leaves only
-short gaps between locked cells. The new cells now join no region, and the
+short gaps between locked cells. A first retry with a larger window stopped
+on an error of the stage itself, which had left a removed filler cell in
+its list of locked cells. The new cells now join no region, and the
 window doubles, up to eight times, until every cell fits within 60 um of
 its neighbour or the last window is reached. The settle flops stand in the
 channel east of the region.

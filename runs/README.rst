@@ -343,9 +343,29 @@ buffers and repairs.
      - 0
      - 2.580
      - 17-closing-signoff.rst
+   * - 17 rebuilt for the ECO
+     - 7697a7b, from synthesis (sources newer than the kept build)
+     - Final DEF; identical to run 17's (md5 ebabb6b6)
+     - +0.311 (flow, extracted)
+     - 0
+     - +0.081 (flow, extracted)
+     - n/a
+     - not run
+     - 2.580
+     - 18-eco-fault-filter.rst
    * - 18a ECO, settle flops in their region
      - c2f6e30 with the first stage
      - ECO stage, legalizer failed (DPL-0036)
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - n/a
+     - 2.580
+     - 18-eco-fault-filter.rst
+   * - 18a-2 ECO, window grown on failure
+     - c2f6e30 with the first stage
+     - ECO stage, stopped by a script error (a destroyed filler cell left locked)
      - not reached
      - not reached
      - not reached
@@ -363,6 +383,16 @@ buffers and repairs.
      - n/a
      - 2.580
      - 18-eco-fault-filter.rst
+   * - 18c-1 ECO, routed without path repair
+     - c2f6e30 with a third stage
+     - ECO stage; the filter's output is the chip's worst path
+     - +0.206 (flow, extracted)
+     - 0
+     - +0.081 (flow, extracted)
+     - n/a
+     - not run
+     - 2.580
+     - 18-eco-fault-filter.rst
    * - 18c ECO, repair after routing (records 18c to 18f)
      - 5b01da4
      - GDS, whole sign-off of the ECO: clock slew 58.3 ps, chains unbalanced
@@ -371,6 +401,16 @@ buffers and repairs.
      - +0.077
      - n/a
      - 0 (main rules)
+     - 2.580
+     - 18-eco-fault-filter.rst
+   * - 18c-2 ECO, trees after placement, chains shared out
+     - 5b01da4 with a trial change
+     - ECO stage; path repair only resized two cells
+     - +0.311 (flow, extracted); new paths +0.339
+     - 0
+     - +0.081 (flow, extracted)
+     - n/a
+     - not run
      - 2.580
      - 18-eco-fault-filter.rst
    * - 18d ECO, trees after placement, chains shared out, long wires buffered

@@ -59,7 +59,7 @@ says.
 | Clock slew (typical) and port skew | 150 ps; 2%/3% of the period | 58.1 ps; port skew 0.076 ns | met |
 | Slew, capacitance, fanout | Liberty limits | electrical passes, no pin over | met |
 | Bank read, every bank to every lane | 5 cycles | 5 registers deep for every bank, worst hop +1.01 ns from a macro clock to its data (floorplan note) | met |
-| Near-square core at 52% utilization | 52% | 52.06% with the patched RTL (51.96% for 1.0), 1,606.08 x 1,606.50 um; die 5,425,023 um2 (at most 5,425,100) | met |
+| Near-square core at 52% utilization | 52% | 52.06% with the patched RTL (51.96% for 1.0, run 17), 1,606.08 x 1,606.50 um; die 5,425,023 um2 (at most 5,425,100) | met |
 | 72 pads, 18 a side, pinout | as specified | `scripts/check_floorplan.py` and `flow/pad_list.py` pass | met |
 | Signal routing on Metal1 to Metal5 | Metal5 at most | every wire on Metal1 to Metal5 (`scripts/routing_layers.py`) | met, sign-off item open (tool) |
 | Static IR drop per rail | <= 3% | 0.385% on VDD, 0.443% on VSS, with the supply pads as sources | met |
