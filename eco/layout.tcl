@@ -429,11 +429,14 @@ foreach inst $created {
 # share of the new flops. Each flop goes in behind the nearest frozen flop of a
 # chain that still has room, never behind a chain's last flop, and flops that
 # share a place in a chain follow one another.
+set chains_in [open $::env(FROZEN_CHAINS)]
+set chain_lines [split [string trimright [read $chains_in] \n] \n]
+close $chains_in
 set chain_of [dict create]
 set chain_lengths [dict create]
 set chain_last [dict create]
-set chains_in [open $::env(FROZEN_CHAINS)]
-while {[gets $chains_in line] >= 0} {
+set chain_centres [dict create]
+foreach line $chain_lines {
   if {[string match #* $line]} {
     continue
   }
@@ -441,8 +444,8 @@ while {[gets $chains_in line] >= 0} {
   dict set chain_of $instance $chain
   dict incr chain_lengths $chain
   dict set chain_last $chain $instance
+  dict set chain_centres $instance [centre [find_inst $instance]]
 }
-close $chains_in
 set new_flops {}
 foreach inst $created {
   if {[$inst findITerm SCD] ne "NULL"} {
@@ -464,7 +467,7 @@ foreach flop $new_flops {
     if {[dict get $room $chain] <= 0 || [dict get $chain_last $chain] eq $instance} {
       continue
     }
-    lassign [centre [find_inst $instance]] fx fy
+    lassign [dict get $chain_centres $instance] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $instance
@@ -479,7 +482,6 @@ foreach flop $new_flops {
   puts [format "ECO: %s on chain %d behind %s, %.1f um away" [$flop getName] [dict get $chain_of $best] $best \
     [expr {$best_distance / 1000.0}]]
 }
-set insertions {}
 dict for {reference flops} $places {
   set previous [find_inst $reference]
   set next_scan {}
@@ -498,15 +500,13 @@ dict for {reference flops} $places {
   set next_scan [lindex $next_scan 0]
   $next_scan disconnect
   $next_scan connect [pin_net $previous Q]
-  lappend insertions $reference [lmap flop $flops {$flop getName}]
 }
 
 # Write the scan chains with the new flops
-set chains_in [open $::env(FROZEN_CHAINS)]
 set chains_out [open $::env(ECO_CHAINS) w]
 set position -1
 set chain ""
-while {[gets $chains_in line] >= 0} {
+foreach line $chain_lines {
   if {[string match #* $line]} {
     puts $chains_out $line
     continue
@@ -517,15 +517,12 @@ while {[gets $chains_in line] >= 0} {
     set position -1
   }
   puts $chains_out "$chain [incr position] $instance"
-  foreach {reference names} $insertions {
-    if {[db_name $reference] eq [db_name $instance]} {
-      foreach name $names {
-        puts $chains_out "$chain [incr position] [string map {\\ {}} $name]"
-      }
+  if {[dict exists $places $instance]} {
+    foreach flop [dict get $places $instance] {
+      puts $chains_out "$chain [incr position] [string map {\\ {}} [$flop getName]]"
     }
   }
 }
-close $chains_in
 close $chains_out
 
 # Put back the fillers that no new cell covers
