@@ -138,8 +138,7 @@ def check_gds(args):
         if count == 0:
             raise Miss(f"no fill on {name}")
     if args.report:
-        key = os.path.relpath(os.path.abspath(final), os.getcwd())
-        recorded = json.loads(need(args.report).read_text()).get("inputs", {}).get(key)
+        key, recorded = signed_off(json.loads(need(args.report).read_text()), final)
         print(f"GDS: sign-off read {key} with sha256 {recorded}")
         if recorded != digest:
             raise Miss("the GDS is not the one that sign-off checked")
@@ -436,13 +435,18 @@ def spef_nets(path):
     return unit, totals
 
 
+def signed_off(report, path):
+    """A layout file's name as sign-off's report lists its inputs, and the digest recorded there."""
+    key = os.path.relpath(os.path.abspath(path), os.getcwd())
+    return key, report.get("inputs", {}).get(key)
+
+
 def signoff_report(args):
     """Sign-off's report, when it was made on the layout that the views were written from."""
     path = need(Path(args.signoff) / "report.json")
     report = json.loads(path.read_text())
     digest = hashlib.sha256(need(args.odb).read_bytes()).hexdigest()
-    key = os.path.relpath(os.path.abspath(args.odb), os.getcwd())
-    recorded = report.get("inputs", {}).get(key)
+    key, recorded = signed_off(report, args.odb)
     print(f"Sign-off: {path} read {key} {recorded}, the views' is {digest}", flush=True)
     if recorded != digest:
         raise Miss("sign-off checked another layout than the views were written from")
