@@ -154,11 +154,36 @@ contact = near_free(6)
 nwell = near_free(31)
 keep_activ = grown(activ, 0.42) + grown(poly + contact, 1.1) + grown(nwell, 1.0)
 keep_activ += grown(near_free(46, 21), 1.5) + near_free(1, 23)
-place(free - keep_activ, 1, 3.4, 3.4, 4.6, 4.6, "activ_fill")
+ACTIV_TILE, ACTIV_STEP = 3.4, 4.6
+place(free - keep_activ, 1, ACTIV_TILE, ACTIV_TILE, ACTIV_STEP, ACTIV_STEP, "activ_fill")
 
+# GatPoly fill lies on the Activ fill's raster, so that each poly tile meets the Activ
+# fill in one of two ways only, both allowed by the kit's fill rules: it crosses the Activ
+# tile of its own raster cell from side to side, with end caps of 0.2 um beyond it (the
+# rule's end cap is 0.18 um), or it stands clear of every Activ tile. On their own
+# rasters, poly tiles had crossed Activ tiles at any offset, and ends inside an Activ tile
+# or under 0.18 um beyond it broke that rule. In a raster cell of 4.6 um, whose Activ tile
+# is 3.4 um square at its lower left, one poly tile 3.8 x 2.2 um crosses the Activ tile
+# 0.6 um above its foot, and one of 3.8 x 0.8 um lies in the 1.2 um gap above it, 0.2 um
+# clear of the Activ tiles on both sides. Poly tiles then stand 0.8 um apart (the rule's
+# poly fill space) along and across the raster, and each is at least 0.8 um wide. A poly
+# tile is placed wherever the poly may lie, whether or not its cell holds an Activ tile;
+# either way its relation to the Activ fill is one of the two above.
+POLY_END_CAP = 0.2
+POLY_TILES = (("poly_fill_cross", 0.6, 2.2), ("poly_fill_gap", 3.6, 0.8))
 keep_poly = grown(activ + poly + contact, 1.1) + grown(near_free(14), 1.1)
 keep_poly += grown(near_free(7, 21) + near_free(28), 1.1) + grown(nwell, 1.1) + near_free(5, 23)
-place(free - keep_poly, 5, 5.0, 1.4, 6.0, 2.5, "poly_fill")
+poly_area = (free - keep_poly).merged()
+for name, foot, height in POLY_TILES:
+    length = ACTIV_TILE + 2 * POLY_END_CAP
+    pattern = fill.create_cell(name)
+    tile = db.Box(0, 0, um(length), um(height))
+    pattern.shapes(fill.layer(5, 22)).insert(tile)
+    fill_top.fill_region(poly_area, pattern.cell_index(), tile, db.Vector(um(ACTIV_STEP), 0),
+                         db.Vector(0, um(ACTIV_STEP)), db.Point(-um(POLY_END_CAP), um(foot)),
+                         None, db.Vector(), None, db.Box())
+    count = sum(1 for _ in fill_top.each_inst())
+    log(f"layer 5: {name} placed, {count} fill instances so far")
 
 fill_top.flatten(True)
 
