@@ -50,7 +50,7 @@ cases-current:
 
 # Everything CI runs
 ci: function cases-current eco-function-ci eco-cases-current synth place-global check-floorplan equivalence-placed \
-  early-placed
+  early-placed fill-xor-selftest
 	@echo "ci: all steps passed"
 
 # Own checks beside sign-off
@@ -215,12 +215,17 @@ ECO_LEVEL = CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/pwmc_eco1 FINAL_DIR=$
   OWN_FOURSTATE_DIR=$(ECO_DIR)/fourstate
 
 .PHONY: signoff signoff-level doc-pads
-signoff: synth final views eco-final
+signoff: synth final
+	$(MAKE) --no-print-directory extra-rules-start EXTRA_NAME=pwmc_extra
+	$(MAKE) --no-print-directory views eco-final
+	$(MAKE) --no-print-directory extra-rules-start EXTRA_NAME=pwmc_eco1_extra
 	$(MAKE) --no-print-directory views FINAL_DIR=$(ECO_FINAL_DIR) PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=build/eco/views
-	-$(MAKE) --no-print-directory signoff-level
+	-$(MAKE) --no-print-directory layout-unchanged layout-unchanged-selftest; echo $$? > build/signoff/layout.unchanged
+	-$(MAKE) --no-print-directory fill-reports; echo $$? > build/signoff/fill.reports
+	-$(MAKE) --no-print-directory signoff-level SIGNOFF_JOBS=7
 	-$(MAKE) --no-print-directory survivor-proofs; echo $$? > build/signoff/pwmc.survivors
 	$(MAKE) --no-print-directory eco-fourstate-list
-	-$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL)
+	-$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) SIGNOFF_JOBS=7
 	-$(MAKE) --no-print-directory eco-equivalence; echo $$? > build/signoff/pwmc_eco1.equivalence
 	-$(MAKE) --no-print-directory eco-survivor-proofs; echo $$? > build/signoff/pwmc_eco1.survivors
 	-$(MAKE) --no-print-directory eco-unit; echo $$? > build/signoff/pwmc_eco1.unit
@@ -228,9 +233,102 @@ signoff: synth final views eco-final
 	@echo "signoff: equivalence of the ECO netlist $$(cat build/signoff/pwmc_eco1.equivalence)"
 	@echo "signoff: survivor proofs $$(cat build/signoff/pwmc.survivors) (1.0), $$(cat build/signoff/pwmc_eco1.survivors) (ECO)"
 	@echo "signoff: unit benches of the ECO's patched copy $$(cat build/signoff/pwmc_eco1.unit)"
+	-$(MAKE) --no-print-directory fill-xor-wait; echo $$? > build/signoff/fill.xor
+	-$(MAKE) --no-print-directory extra-rules-wait EXTRA_NAME=pwmc_extra; echo $$? > build/signoff/pwmc_extra.result
+	-$(MAKE) --no-print-directory extra-rules-wait EXTRA_NAME=pwmc_eco1_extra; echo $$? > build/signoff/pwmc_eco1_extra.result
+	@echo "signoff: 1.0 and ECO databases as in release 1.1 $$(cat build/signoff/layout.unchanged)"
+	@echo "signoff: density reports $$(cat build/signoff/fill.reports), fill XOR against release 1.1 $$(cat build/signoff/fill.xor)"
+	@echo "signoff: extra rules $$(cat build/signoff/pwmc_extra.result) (1.0), $$(cat build/signoff/pwmc_eco1_extra.result) (ECO)"
+	@for level in build/signoff/pwmc build/signoff/pwmc_eco1; do echo "signoff: $$level: $$(cat $$level.status)"; done
 	@! cat build/signoff/pwmc.status build/signoff/pwmc_eco1.status | grep -qv 'command 0, own checks 0, self-tests 0'
 	@test "$$(cat build/signoff/pwmc_eco1.equivalence build/signoff/pwmc.survivors build/signoff/pwmc_eco1.survivors \
-	  build/signoff/pwmc_eco1.unit | tr -d '\n')" = 0000
+	  build/signoff/pwmc_eco1.unit build/signoff/layout.unchanged build/signoff/fill.reports build/signoff/fill.xor \
+	  build/signoff/pwmc_extra.result build/signoff/pwmc_eco1_extra.result | tr -d '\n')" = 000000000
+
+# The kit's extra DRC rules, beside the rest of the sign-off
+# Each runs in the background from the moment its GDS exists, with a pinned number
+# of decks at a time (each deck runs on one core); the sign-off waits for both at its
+# end. A run fails on a marker unless its rule stands in signoff/pending, and on a
+# run that has not ended within EXTRA_HOURS.
+EXTRA_JOBS ?= 4
+EXTRA_HOURS ?= 5
+.PHONY: extra-rules-start extra-rules-wait extra-rules
+extra-rules-start:
+	mkdir -p build/signoff
+	rm -f build/signoff/$(EXTRA_NAME).command build/signoff/$(EXTRA_NAME).log
+	setsid sh -c 'signoff run signoff/$(EXTRA_NAME).toml --only drc -j $(EXTRA_JOBS) --out build/signoff/$(EXTRA_NAME) \
+	  > build/signoff/$(EXTRA_NAME).log 2>&1; echo $$? > build/signoff/$(EXTRA_NAME).command' </dev/null >/dev/null 2>&1 &
+	@echo "extra rules: $(EXTRA_NAME) started at $$(date -u +%H:%M), log build/signoff/$(EXTRA_NAME).log"
+
+extra-rules-wait:
+	@end=$$(( $$(date +%s) + $(EXTRA_HOURS) * 3600 )); \
+	while [ ! -s build/signoff/$(EXTRA_NAME).command ]; do \
+	  if [ $$(date +%s) -gt $$end ]; then echo "extra rules: $(EXTRA_NAME) has not ended in $(EXTRA_HOURS) h"; exit 1; fi; \
+	  sleep 60; done
+	@grep -E '^(FAIL|ERROR|SIGNOFF)' build/signoff/$(EXTRA_NAME).log || { echo "extra rules: no verdict in the log"; exit 1; }
+	@echo "extra rules: $(EXTRA_NAME) ended with status $$(cat build/signoff/$(EXTRA_NAME).command)"
+	@test "$$(cat build/signoff/$(EXTRA_NAME).command)" = 0
+
+# Both, in the foreground, on layouts already built
+extra-rules:
+	$(MAKE) --no-print-directory extra-rules-start EXTRA_NAME=pwmc_extra
+	$(MAKE) --no-print-directory extra-rules-start EXTRA_NAME=pwmc_eco1_extra
+	-$(MAKE) --no-print-directory extra-rules-wait EXTRA_NAME=pwmc_extra
+	$(MAKE) --no-print-directory extra-rules-wait EXTRA_NAME=pwmc_eco1_extra
+
+# The routed 1.0 and ECO databases must stay as release 1.1 built them: fill is
+# streamed into the GDS alone. flow/layout.md5 holds their md5 sums.
+.PHONY: layout-unchanged layout-unchanged-selftest
+layout-unchanged:
+	md5sum --check --strict flow/layout.md5
+
+layout-unchanged-selftest:
+	awk 'NR == 1 {$$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2); print $$1 "  " $$2; next} {print}' \
+	  flow/layout.md5 > build/signoff/layout-bad.md5
+	! md5sum --check --strict build/signoff/layout-bad.md5 > build/signoff/layout-bad.log 2>&1
+	grep -qx "$$(awk 'NR == 1 {print $$2}' flow/layout.md5): FAILED" build/signoff/layout-bad.log
+	@echo "layout-unchanged-selftest: one changed sum failed, as it must"
+
+# Density of each filled layer, and the fill against release 1.1's
+# FILL_REFERENCE is the last commit whose fill script release 1.1 used. Its fill is
+# built again from the same cells GDS, and the XOR of the two final GDS files may
+# differ on the fill datatype only. The two builds run in the background, beside
+# the sign-off, and fill-xor-wait collects them.
+FILL_REFERENCE ?= 412505a
+FILL_LAYOUTS = build/flow build/eco/flow
+.PHONY: fill-reports fill-xor-start fill-xor-wait fill-xor-selftest
+fill-reports:
+	$(PYTHON_EXE) flow/density_report.py --gds build/flow/final.gds --threads 4 --label "(1.0)" \
+	  --json build/signoff/pwmc-density.json | tee build/signoff/pwmc-density.txt
+	$(PYTHON_EXE) flow/density_report.py --gds build/eco/flow/final.gds --threads 4 --label "(ECO)" \
+	  --json build/signoff/pwmc_eco1-density.json | tee build/signoff/pwmc_eco1-density.txt
+	$(MAKE) --no-print-directory fill-xor-start
+
+fill-xor-start:
+	mkdir -p build/fill_reference
+	git show $(FILL_REFERENCE):flow/fill_gds.py > build/fill_reference/fill_gds.py
+	for dir in $(FILL_LAYOUTS); do \
+	  out=build/fill_reference/$$(echo $$dir | tr / _); mkdir -p $$out; rm -f $$out.status; \
+	  setsid sh -c "{ $(PYTHON_EXE) build/fill_reference/fill_gds.py --gds $$dir/cells.gds --seal-ring $$dir/seal_ring.gds \
+	      --out $$out/fill.gds && \
+	    $(PYTHON_EXE) flow/stream_gds.py --def $$dir/final.def --lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS) \
+	      --map $(PLATFORM_HOME)/sg13g2.map --add $$dir/seal_ring.gds $$out/fill.gds --out $$out/final.gds && \
+	    $(PYTHON_EXE) flow/gds_xor.py --old $$out/final.gds --new $$dir/final.gds --must-differ --threads 2; \
+	  } > $$out.log 2>&1; echo \$$? > $$out.status" </dev/null >/dev/null 2>&1 & \
+	done
+	@echo "fill XOR: reference fills of $(FILL_REFERENCE) started in the background"
+
+fill-xor-wait: fill-xor-selftest
+	@end=$$(( $$(date +%s) + $(EXTRA_HOURS) * 3600 )); \
+	for dir in $(FILL_LAYOUTS); do out=build/fill_reference/$$(echo $$dir | tr / _); \
+	  while [ ! -s $$out.status ]; do \
+	    if [ $$(date +%s) -gt $$end ]; then echo "fill XOR: $$dir has not ended in $(EXTRA_HOURS) h"; exit 1; fi; \
+	    sleep 30; done; \
+	  grep -E '^(fill|FAIL|XOR)' $$out.log; echo "fill XOR: $$dir status $$(cat $$out.status)"; done
+	@for dir in $(FILL_LAYOUTS); do test "$$(cat build/fill_reference/$$(echo $$dir | tr / _).status)" = 0 || exit 1; done
+
+fill-xor-selftest:
+	$(PYTHON_EXE) flow/gds_xor.py --self-test
 
 # Proofs of the mutant survivors, on sign-off's mutant report of 1.0
 .PHONY: survivor-proofs
@@ -238,9 +336,12 @@ survivor-proofs:
 	python3 scripts/survivors/run.py --report build/signoff/pwmc/mutants --work build/survivors
 
 # One level: the command, then every own check and its self-test on the level's layout
+# make signoff gives the command 7 cores, since the extra rules of both layouts hold
+# eight more beside it.
+SIGNOFF_JOBS ?= 12
 signoff-level:
 	mkdir -p build/signoff
-	-signoff run $(CONFIG) -j 12 --record --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).command
+	-signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).command
 	-{ $(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) FOURSTATE_DIR=$(OWN_FOURSTATE_DIR) && \
 	   $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DIR)/final.def && \
 	   $(PAD_LIST) --out $(SIGNOFF_OUT)-pads.rst && \

@@ -102,11 +102,6 @@ eco-equivalence: $(ECO_DIR)/synth.done
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_FINAL_DIR)/final.v SYNTH_DIR=$(ECO_DIR)/synth \
 	  RTL_FILES="$$(echo $(ECO_SRC)/rtl/*.sv)"
 
-# The kit's extra DRC rules on the ECO's GDS, apart from the sign-off
-.PHONY: eco-extra-rules
-eco-extra-rules: $(ECO_DIR)/final.done
-	signoff run signoff/pwmc_eco1_extra.toml --only drc --out build/signoff/pwmc_eco1_extra
-
 # Unit benches of the patched copy
 .PHONY: eco-unit
 eco-unit: $(ECO_SRC)/patched

@@ -1,6 +1,7 @@
-# The kit's extra DRC rules on the release 1.1 layout
-# These rules run on one core for over an hour at this size, so they run once,
-# apart from the sign-off, with `make eco-extra-rules`.
+# The kit's extra DRC rules on the ECO's layout (release 1.1 on)
+# The main rules run in signoff/pwmc_eco1.toml. These run beside it, with --only drc,
+# started by `make signoff` as soon as the ECO's final GDS exists; they take over two
+# hours on one core for the largest deck.
 include = "signoff/pwmc.limits.toml"
 design = "eco/design.json"
 

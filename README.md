@@ -179,11 +179,13 @@ with `tool:`, and `scripts/routing_layers.py` stands in.
 | `make ci` | The test command: sign-off's function checks on the RTL, the ECO's lock, design and bench checks on its patched copy, the vectors of both held to their generators, synthesis, placement through global placement with the flow's checks, the floorplan check, equivalence of the placed netlist and sign-off's early constraint checks |
 | `make unit` | The four unit benches |
 | `make synth`, `make place` | Synthesis and placement |
-| `make signoff` | Everything from a clean checkout to GDS for 1.0 and for the ECO of 1.1, the hand-off views of both, then the whole sign-off of both with `--record`, the project's own checks with their self-tests, the survivor proofs, the ECO netlist's equivalence and the patched unit benches |
+| `make signoff` | Everything from a clean checkout to GDS for 1.0 and for the ECO of 1.1, the hand-off views of both, then the whole sign-off of both with `--record`, the kit's extra DRC rules on both GDS files (in the background), the project's own checks with their self-tests, the survivor proofs, the ECO netlist's equivalence, the patched unit benches, the databases against their md5 sums, the density reports and the fill XOR |
 | `make eco-source`, `make eco-layout`, `make eco-final` | The patched copy of 1.1's sources, the ECO stage on the routed 1.0 database, and its final DEF, database and GDS in `build/eco/` |
 | `make eco-function`, `make eco-unit` | Sign-off's function checks and the unit benches on the patched copy |
 | `make survivor-proofs`, `make eco-survivor-proofs` | The proofs of the mutant survivors, after sign-off's mutant check of 1.0 or 1.1 |
-| `make eco-extra-rules` | The kit's extra DRC rules on the ECO's GDS, apart from the sign-off (over an hour) |
+| `make extra-rules` | The kit's extra DRC rules on the final GDS of 1.0 and of the ECO (`signoff/pwmc_extra.toml`, `signoff/pwmc_eco1_extra.toml`, four decks at a time, about three hours); `make signoff` starts each in the background once its GDS exists and waits for both at its end |
+| `make fill-reports` | Density of every filled layer of both final GDS files (whole die, lowest and highest 800 um window, against the kit's bounds), and the XOR of each against the GDS that release 1.1's fill script builds from the same layout |
+| `make layout-unchanged` | The final DEF and database of 1.0 and of the ECO against their md5 sums in `flow/layout.md5` |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists, constraints and scan chain list in `build/views/`, each read back (`views-check`); `make signoff` writes 1.1's in `build/eco/views/` |
 | `make views-signoff`, `make views-selftest` | The views against a sign-off run of the same layout, and each read-back on a bad input |
 | `make doc-pads` | The pad list, `doc/pads.rst`, from the final DEF, checked against the pinout |
