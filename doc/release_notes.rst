@@ -2,6 +2,49 @@
 Release notes
 =============
 
+Version 1.2
+===========
+
+Version 1.2 changes the fill of the GDS of both layouts and nothing else.
+In 1.0 and 1.1 the poly fill crossed the Activ fill at any offset, and the
+kit's extra DRC rules found 13,375 places (on the 1.1 GDS of development
+run 18c) where a poly fill tile ended inside an Activ fill tile or less
+than 0.18 um beyond it (GFil.j, the fill's end cap). The cause was in
+``flow/fill_gds.py``: it kept the poly fill clear of drawn Activ, not of
+the Activ fill it had placed just before. The poly fill now lies on the
+Activ fill's raster: each poly tile crosses its raster cell's Activ tile
+from side to side with 0.2 um end caps, or stays 0.2 um clear of every
+Activ tile (``runs/19-fill-extra-rules.rst``).
+
+The routed databases hold no fill, so they are those of 1.1: the final DEF
+and database of 1.0 and of the ECO have the md5 sums in
+``flow/layout.md5`` (1.0's DEF that of runs 17 and 18), and the ECO's
+``frozen`` start is unchanged. 1.0's GDS as now built differs from release
+1.0's in fill only. The RTL, the ECO, the pad list and the picture are
+those of 1.1; the hand-off views come from the new GDS (the GDS view is
+its copy) and are each read back.
+
+* XOR in KLayout (``flow/gds_xor.py``) of each final GDS against the GDS
+  that 1.1's fill script builds from the same cells: 57 layers compared,
+  only the poly fill (5/22) differs, 24,372 XOR polygons, 475,572 um2, on
+  both layouts. Its self-test fails a Metal1 shape, a pin label and an
+  unchanged fill.
+* Density (whole die, lowest 800 um window; kit's bounds): GatPoly 16.99%
+  and 15.24% before, 18.50% and 15.98% after (at least 15% for the die);
+  Activ 38.18% and 32.95%, Metal1 to Metal5 unchanged, Metal2's lowest
+  window 26.08% (1.0) and 26.02% (ECO) against 25%.
+* The kit's extra rules, now configurations of their own run by ``make
+  signoff``: no marker on either layout, GFil.j included (1.0: 10,261 s;
+  ECO: 11,263 s). The main DRC, density rules and LVS pass on both.
+
+Verdict: the closing run (run 19, ``make signoff NUM_CORES=8`` from a clean
+checkout of commit 38fd716, 233 min) ended
+``SIGNOFF OPEN pwmc_eco1 (not signed off): 28 passed; open: mutants, routing``,
+with 1.0 as before and every figure equal to run 18's. The release run
+ended ``SIGNOFF FAIL pwmc_eco1 (not signed off): 29 passed; failed: mutants, routing``.
+The known misses and weaknesses of 1.1 stand, but the extra rules' marker,
+which this release removes.
+
 Version 1.1
 ===========
 

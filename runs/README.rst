@@ -433,3 +433,13 @@ buffers and repairs.
      - 0
      - 2.580
      - 18-closing-signoff.rst
+   * - 19 fill on the Activ raster (release 1.2)
+     - 38fd716; closing run from a clean checkout
+     - GDS of both layouts, whole sign-off and the kit's extra rules of both
+     - +0.563
+     - 0
+     - +0.077
+     - n/a
+     - 0, extra rules 0
+     - 2.580
+     - 19-closing-signoff.rst, 19-fill-extra-rules.rst

@@ -407,6 +407,18 @@ needs over the densely routed centre of the core (16.5% on Metal2, by the
 project's own count); tiles of 5 x 5 um only 0.42 um apart took Metal1,
 Metal4 and Metal5 over their global limit of 60%.
 
+Activ fill lies on one global raster of 4.6 um with tiles of 3.4 um. Since
+release 1.2 the GatPoly fill lies on the same raster (``runs/19-fill-extra-rules.rst``):
+in each raster cell one poly tile of 3.8 x 2.2 um crosses the cell's Activ
+tile from side to side with end caps of 0.2 um, and one of 3.8 x 0.8 um lies
+in the gap above it, 0.2 um clear of the Activ tiles, so that poly fill
+meets Activ fill only as the kit's fill rules allow (GFil.j asks for an end
+cap of 0.18 um where it crosses). Poly tiles stand 0.8 um apart. Before,
+the poly fill had a raster of its own and crossed Activ tiles at any
+offset, which broke GFil.j 13,375 times on the 1.1 GDS. The fill of
+``flow/fill_gds.py`` reaches the GDS alone: the routed database and the
+final DEF do not hold it.
+
 Running the flow
 ----------------
 

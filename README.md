@@ -17,7 +17,13 @@ The routed chip (run 18, commit 814b917): eight SRAM banks in two tiers along th
 north and south edges with their pins toward the centre, the crossbar and
 lanes in the middle, TDM pads on the west and PWM pads on the east.
 
-Release 1.1 is the current release. It adds a glitch filter on `fault_n`
+Release 1.2 is the current release. It changes the fill of the GDS of
+both layouts and nothing else: the poly fill now lies on the Activ fill's
+raster and meets it only as the kit's fill rules allow, where 1.1's broke
+the kit's extra rule GFil.j 13,375 times (`runs/19-fill-extra-rules.rst`).
+The routed databases, which hold no fill, are those of 1.1 to the md5 sum.
+
+Release 1.1 adds a glitch filter on `fault_n`
 (the fault filter section of the specification), so that the short pulses
 that switching couples onto the fault line no longer turn the PWM pads low.
 The filter went in as an ECO on the routed layout of release 1.0: the 1.0
@@ -25,29 +31,29 @@ sources are unchanged and `make` still rebuilds the 1.0 layout exactly, the
 RTL, model, case and test changes are patches in `eco/`, and a scripted
 stage adds the filter's cells to the routed 1.0 database. The release notes
 give what each release holds, its verdict and its known misses. The release
-run of 1.1 (`signoff run signoff/pwmc_eco1.toml --release`,
-`runs/18-release.rst`) ended `SIGNOFF FAIL pwmc_eco1 (not signed off): 29 passed; failed: mutants, routing`: at a release the two open items
+run of 1.2 (`signoff run signoff/pwmc_eco1.toml --release`,
+`runs/19-closing-signoff.rst`) ended `SIGNOFF FAIL pwmc_eco1 (not signed off): 29 passed; failed: mutants, routing`: at a release the two open items
 below fail.
 
 ## Targets and results
 
-The figures come from the closing run of 1.1 (`runs/18-closing-signoff.rst`):
-one `make signoff` from a clean checkout of commit 814b917 with no build
-folder. It rebuilt the 1.0 layout to GDS (its final DEF is identical to run
-17's), applied the ECO, and ran the whole sign-off of both configurations
-(`signoff/pwmc.toml` for 1.0, `signoff/pwmc_eco1.toml` for 1.1) with the
-locked limits compared, in both modes at all three corners, and the
-project's own checks on both layouts. The ECO's sign-off ended
+The figures come from the closing run of 1.2 (`runs/19-closing-signoff.rst`):
+one `make signoff NUM_CORES=8` from a clean checkout of commit 38fd716 with
+no build folder. It rebuilt the 1.0 layout to GDS (its final DEF and
+database are identical to runs 17 and 18), applied the ECO (its DEF and
+database identical to run 18's), and ran the whole sign-off of both
+configurations (`signoff/pwmc.toml` for 1.0, `signoff/pwmc_eco1.toml` for
+the ECO) with the locked limits compared, in both modes at all three
+corners, the project's own checks on both layouts, and the kit's extra DRC
+rules on both GDS files. Every sign-off figure equals run 18's, since only
+the fill changed. The ECO's sign-off ended
 `SIGNOFF OPEN pwmc_eco1 (not signed off): 28 passed; open: mutants, routing`,
 and the 1.0 sign-off the same as for release 1.0. **The chip is not signed
 off**: every other check passes, and the two open items stand in
 `signoff/pending` with their figures, so sign-off ends SIGNOFF OPEN, not
-SIGNOFF PASS. One own check of that run stopped on a fault of its own
-(the view checks against sign-off looked up the 1.0 layout's file names);
-it was fixed in commit e00caf2 and passed on the same build, as the record
-says.
+SIGNOFF PASS.
 
-| Target (specification) | Required | Run 18 (814b917) | Status |
+| Target (specification) | Required | Run 19 (38fd716) | Status |
 |---|---|---|---|
 | Core clock at the slow corner, 5% OCV, 200 ps setup uncertainty | 140 MHz (7.142 ns) | setup +0.563 ns; recovery passes | met |
 | Hold at the fast corner, 50 ps uncertainty | >= 0 | +0.077 ns, worst of both modes (`func` and `scan`, fast) | met |
@@ -64,7 +70,7 @@ says.
 | Signal routing on Metal1 to Metal5 | Metal5 at most | every wire on Metal1 to Metal5 (`scripts/routing_layers.py`) | met, sign-off item open (tool) |
 | Static IR drop per rail | <= 3% | 0.385% on VDD, 0.443% on VSS, with the supply pads as sources | met |
 | Grid within DC current limits | every element | every element of sign-off's grid model within its limit, worst 18.7% (a TopMetal2 pad pin), by `scripts/current_density.py` | met |
-| GDS with seal ring and fill, DRC and LVS | clean | DRC (3 of 3) and LVS (24 of 24) pass; the kit's extra rules, run once apart on the GDS of run 18c: one rule broken, GFil.j, 13,375 markers in the project's poly fill (`signoff/pending`) | main rules met, one extra rule open |
+| GDS with seal ring and fill, DRC and LVS | clean | DRC (3 of 3), density rules and LVS (24 of 24) pass on both layouts; the kit's extra rules on both final GDS files: no marker (`signoff/pwmc_extra.toml`, `signoff/pwmc_eco1_extra.toml`) | met |
 | Power in the workload's steady window | reported | 71.47 mW at the typical corner | reported |
 | Throughput at 192 kHz | 32 edges per carrier | 32 (RTL bench) | met |
 | Fixed latency, spread over restarts | <= 1 cycle | 0.305 at 192 kHz, 0.445 at 48 and 96 kHz (RTL bench) | met |
@@ -116,11 +122,8 @@ proves for each that it changes no output and sees a nearby control
 differ, where sign-off's proof runs under a fixed 20 s CPU limit that its
 `patience` setting does not lengthen (a `tool:` row). And the top-layer
 item, where sign-off counts the bond pads of the pad ring as routing above
-Metal5 (`tool:`, with `scripts/routing_layers.py` standing in). Apart from
-the sign-off, the kit's extra DRC rules find 13,375 markers of one rule,
-GFil.j, where the project's poly fill crosses its Activ fill with end caps
-under 0.18 um; the fill is 1.0's, and its fix is left to the next change
-(`runs/18-eco-fault-filter.rst`).
+Metal5 (`tool:`, with `scripts/routing_layers.py` standing in). The kit's extra DRC rules pass on both layouts since 1.2's fill
+(`runs/19-closing-signoff.rst`).
 
 Weaknesses: the memory clock lead spreads from 0.40 to 0.68 ns across the
 banks at the tree stage, on estimated wires, about the designed 0.5 ns;
