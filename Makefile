@@ -222,6 +222,7 @@ signoff: synth final
 	$(MAKE) --no-print-directory views FINAL_DIR=$(ECO_FINAL_DIR) PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=build/eco/views
 	-$(MAKE) --no-print-directory layout-unchanged layout-unchanged-selftest; echo $$? > build/signoff/layout.unchanged
 	-$(MAKE) --no-print-directory fill-reports; echo $$? > build/signoff/fill.reports
+	-$(MAKE) --no-print-directory fill-xor-start
 	-$(MAKE) --no-print-directory signoff-level SIGNOFF_JOBS=7
 	-$(MAKE) --no-print-directory survivor-proofs; echo $$? > build/signoff/pwmc.survivors
 	$(MAKE) --no-print-directory eco-fourstate-list
@@ -252,19 +253,24 @@ signoff: synth final
 # run that has not ended within EXTRA_HOURS.
 EXTRA_JOBS ?= 4
 EXTRA_HOURS ?= 5
+# wait_for STATUS,LOG,NAME: polls until the STATUS file has content; fails at once if LOG,
+# which the start writes first, is missing (never started), and once $$end has passed.
+wait_for = while [ ! -s $(1) ]; do \
+  if [ ! -e $(2) ]; then echo "$(3): not started, no $(2)"; exit 1; fi; \
+  if [ $$(date +%s) -gt $$end ]; then echo "$(3) has not ended in $(EXTRA_HOURS) h"; exit 1; fi; \
+  sleep 30; done
 .PHONY: extra-rules-start extra-rules-wait extra-rules
 extra-rules-start:
 	mkdir -p build/signoff
-	rm -f build/signoff/$(EXTRA_NAME).command build/signoff/$(EXTRA_NAME).log
+	rm -f build/signoff/$(EXTRA_NAME).command
+	: > build/signoff/$(EXTRA_NAME).log
 	setsid sh -c 'signoff run signoff/$(EXTRA_NAME).toml --only drc -j $(EXTRA_JOBS) --out build/signoff/$(EXTRA_NAME) \
-	  > build/signoff/$(EXTRA_NAME).log 2>&1; echo $$? > build/signoff/$(EXTRA_NAME).command' </dev/null >/dev/null 2>&1 &
+	  >> build/signoff/$(EXTRA_NAME).log 2>&1; echo $$? > build/signoff/$(EXTRA_NAME).command' </dev/null >/dev/null 2>&1 &
 	@echo "extra rules: $(EXTRA_NAME) started at $$(date -u +%H:%M), log build/signoff/$(EXTRA_NAME).log"
 
 extra-rules-wait:
 	@end=$$(( $$(date +%s) + $(EXTRA_HOURS) * 3600 )); \
-	while [ ! -s build/signoff/$(EXTRA_NAME).command ]; do \
-	  if [ $$(date +%s) -gt $$end ]; then echo "extra rules: $(EXTRA_NAME) has not ended in $(EXTRA_HOURS) h"; exit 1; fi; \
-	  sleep 60; done
+	$(call wait_for,build/signoff/$(EXTRA_NAME).command,build/signoff/$(EXTRA_NAME).log,extra rules: $(EXTRA_NAME))
 	@grep -E '^(FAIL|ERROR|SIGNOFF)' build/signoff/$(EXTRA_NAME).log || { echo "extra rules: no verdict in the log"; exit 1; }
 	@echo "extra rules: $(EXTRA_NAME) ended with status $$(cat build/signoff/$(EXTRA_NAME).command)"
 	@test "$$(cat build/signoff/$(EXTRA_NAME).command)" = 0
@@ -297,33 +303,34 @@ layout-unchanged-selftest:
 FILL_REFERENCE ?= 412505a
 FILL_LAYOUTS = build/flow build/eco/flow
 .PHONY: fill-reports fill-xor-start fill-xor-wait fill-xor-selftest
+# Each report's exit status counts, not tee's.
 fill-reports:
-	$(PYTHON_EXE) flow/density_report.py --gds build/flow/final.gds --threads 4 --label "(1.0)" \
-	  --json build/signoff/pwmc-density.json | tee build/signoff/pwmc-density.txt
-	$(PYTHON_EXE) flow/density_report.py --gds build/eco/flow/final.gds --threads 4 --label "(ECO)" \
-	  --json build/signoff/pwmc_eco1-density.json | tee build/signoff/pwmc_eco1-density.txt
-	$(MAKE) --no-print-directory fill-xor-start
+	mkdir -p build/signoff
+	for level in "pwmc build/flow 1.0" "pwmc_eco1 build/eco/flow ECO"; do set -- $$level; \
+	  $(PYTHON_EXE) flow/density_report.py --gds $$2/final.gds --threads 4 --label "($$3)" \
+	    --json build/signoff/$$1-density.json | tee build/signoff/$$1-density.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; done
 
+# A start that fails leaves no log, and fill-xor-wait then fails at once; the folder
+# is emptied first, so that no status of an earlier start is read.
 fill-xor-start:
+	rm -rf build/fill_reference
 	mkdir -p build/fill_reference
 	git show $(FILL_REFERENCE):flow/fill_gds.py > build/fill_reference/fill_gds.py
 	for dir in $(FILL_LAYOUTS); do \
-	  out=build/fill_reference/$$(echo $$dir | tr / _); mkdir -p $$out; rm -f $$out.status; \
+	  out=build/fill_reference/$$(echo $$dir | tr / _); mkdir -p $$out; : > $$out.log; \
 	  setsid sh -c "{ $(PYTHON_EXE) build/fill_reference/fill_gds.py --gds $$dir/cells.gds --seal-ring $$dir/seal_ring.gds \
 	      --out $$out/fill.gds && \
-	    $(PYTHON_EXE) flow/stream_gds.py --def $$dir/final.def --lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS) \
-	      --map $(PLATFORM_HOME)/sg13g2.map --add $$dir/seal_ring.gds $$out/fill.gds --out $$out/final.gds && \
+	    $(call stream_from,$$dir) --add $$dir/seal_ring.gds $$out/fill.gds --out $$out/final.gds && \
 	    $(PYTHON_EXE) flow/gds_xor.py --old $$out/final.gds --new $$dir/final.gds --must-differ --threads 2; \
-	  } > $$out.log 2>&1; echo \$$? > $$out.status" </dev/null >/dev/null 2>&1 & \
+	  } >> $$out.log 2>&1; echo \$$? > $$out.status" </dev/null >/dev/null 2>&1 & \
 	done
 	@echo "fill XOR: reference fills of $(FILL_REFERENCE) started in the background"
 
 fill-xor-wait: fill-xor-selftest
 	@end=$$(( $$(date +%s) + $(EXTRA_HOURS) * 3600 )); \
 	for dir in $(FILL_LAYOUTS); do out=build/fill_reference/$$(echo $$dir | tr / _); \
-	  while [ ! -s $$out.status ]; do \
-	    if [ $$(date +%s) -gt $$end ]; then echo "fill XOR: $$dir has not ended in $(EXTRA_HOURS) h"; exit 1; fi; \
-	    sleep 30; done; \
+	  $(call wait_for,$$out.status,$$out.log,fill XOR: $$dir); \
 	  grep -E '^(fill|FAIL|XOR)' $$out.log; echo "fill XOR: $$dir status $$(cat $$out.status)"; done
 	@for dir in $(FILL_LAYOUTS); do test "$$(cat build/fill_reference/$$(echo $$dir | tr / _).status)" = 0 || exit 1; done
 

@@ -38,8 +38,7 @@ def rule_values():
                         "drc", "rule_decks", "sg13g2_tech_default.json")
     with open(path) as stream:
         values = json.load(stream)
-    rules = values.get("drc_rules", values)
-    return rules
+    return values.get("drc_rules", values)
 
 
 def bound(rules, name):
@@ -51,15 +50,17 @@ def bound(rules, name):
     return value * 100.0 if value <= 1.0 else value
 
 
-def layer_region(layout, top, layer):
-    region = db.Region()
+def require_shapes(layout, top, layer):
+    """Stops the script unless the layer's drawing or fill holds an area shape somewhere
+    under the top cell; it looks only for the first such shape, and flattens nothing."""
     for datatype in (0, 22):
         index = layout.find_layer(layer, datatype)
         if index is not None:
-            region += db.Region(top.begin_shapes_rec(index))
-    if region.is_empty():
-        raise SystemExit(f"density: layer {layer} has no shapes")
-    return region
+            shapes = top.begin_shapes_rec(index)
+            shapes.shape_flags = db.Shapes.SRegions
+            if not shapes.at_end():
+                return
+    raise SystemExit(f"density: layer {layer} has no shapes")
 
 
 class Areas(db.TileOutputReceiver):
@@ -107,7 +108,7 @@ def main():
     else:
         die, die_source = top.bbox(), "extent of the layout"
     if die.empty() or die.area() == 0:
-        raise SystemExit("density: the prBoundary is empty")
+        raise SystemExit(f"density: the die ({die_source}) is empty")
     dbu = layout.dbu
     die_area = die.area() * dbu * dbu
     nx = int(-(-die.width() * dbu // STEP))
@@ -127,7 +128,7 @@ def main():
           f"{'highest window %':>17} {'bounds':>13}")
     failures = 0
     for layer, name, gmin, gmax, wmin, wmax in LAYERS:
-        layer_region(layout, top, layer)  # fails on a layer without shapes
+        require_shapes(layout, top, layer)
         tiles = tile_areas(layout, top, layer, die, args.threads)
         if len(tiles) != nx * ny:
             raise SystemExit(f"density: {len(tiles)} tiles of layer {name}, expected {nx * ny}")

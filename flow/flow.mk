@@ -158,8 +158,10 @@ $(FINAL_DIR)/seal_ring.gds: $(FINAL_DIR)/final.def
 	  -rd width=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $<) -rd height=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $<)
 
 # Stream without fill, then fill and stream again
-STREAM = $(PYTHON_EXE) $(LAYOUT_ROOT)/flow/stream_gds.py --def $(FINAL_DIR)/final.def --lef $(LAYOUT_LEFS) \
+# stream_from streams the final DEF of the folder given; the fill XOR streams release 1.1's fill with it too.
+stream_from = $(PYTHON_EXE) $(LAYOUT_ROOT)/flow/stream_gds.py --def $(1)/final.def --lef $(LAYOUT_LEFS) \
   --gds $(LAYOUT_GDS) --map $(PLATFORM_HOME)/sg13g2.map
+STREAM = $(call stream_from,$(FINAL_DIR))
 
 $(FINAL_DIR)/cells.gds: $(FINAL_DIR)/final.def $(LAYOUT_ROOT)/flow/stream_gds.py
 	$(STREAM) --out $@
