@@ -15,7 +15,9 @@ register ring.
 
 The routed chip (run 18, commit 814b917): eight SRAM banks in two tiers along the
 north and south edges with their pins toward the centre, the crossbar and
-lanes in the middle, TDM pads on the west and PWM pads on the east.
+lanes in the middle, TDM pads on the west and PWM pads on the east. The
+closing run of release 1.2 (run 19, commit 38fd716) rebuilt the same final
+DEF, so the picture was not drawn again.
 
 Release 1.2 is the current release. It changes the fill of the GDS of
 both layouts and nothing else: the poly fill now lies on the Activ fill's
@@ -187,7 +189,8 @@ with `tool:`, and `scripts/routing_layers.py` stands in.
 | `make eco-function`, `make eco-unit` | Sign-off's function checks and the unit benches on the patched copy |
 | `make survivor-proofs`, `make eco-survivor-proofs` | The proofs of the mutant survivors, after sign-off's mutant check of 1.0 or 1.1 |
 | `make extra-rules` | The kit's extra DRC rules on the final GDS of 1.0 and of the ECO (`signoff/pwmc_extra.toml`, `signoff/pwmc_eco1_extra.toml`, four decks at a time, about three hours); `make signoff` starts each in the background once its GDS exists and waits for both at its end |
-| `make fill-reports` | Density of every filled layer of both final GDS files (whole die, lowest and highest 800 um window, against the kit's bounds), and the XOR of each against the GDS that release 1.1's fill script builds from the same layout |
+| `make fill-reports` | Density of every filled layer of both final GDS files (whole die, lowest and highest 800 um window, against the kit's bounds) |
+| `make fill-xor-start fill-xor-wait` | The XOR of each final GDS against the GDS that release 1.1's fill script builds from the same layout, in the background; the wait fails at once if nothing was started |
 | `make layout-unchanged` | The final DEF and database of 1.0 and of the ECO against their md5 sums in `flow/layout.md5` |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists, constraints and scan chain list in `build/views/`, each read back (`views-check`); `make signoff` writes 1.1's in `build/eco/views/` |
 | `make views-signoff`, `make views-selftest` | The views against a sign-off run of the same layout, and each read-back on a bad input |
