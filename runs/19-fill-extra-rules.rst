@@ -92,6 +92,10 @@ kept from before run 17 (see below), so their other rules' counts differ
 from the new windows' for reasons outside the fill; their fill rules are
 the control.
 
+Sign-off's LVS also ran once in the development build on a final GDS with
+the new fill, before the closing run (``--only lvs``): 24 of 24 items
+passed, so the new poly fill joins no net.
+
 A stale GDS found by the XOR
 ----------------------------
 

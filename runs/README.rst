@@ -433,6 +433,16 @@ buffers and repairs.
      - 0
      - 2.580
      - 18-closing-signoff.rst
+   * - 19a fill on the Activ raster, development
+     - b361a91 (development runs)
+     - GDS of 1.0 with both fills; kit's deck on four clipped windows; LVS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - GFil.j 0 on the windows (old fill 299 and 539); LVS 24 of 24
+     - 2.580
+     - 19-fill-extra-rules.rst
    * - 19 fill on the Activ raster (release 1.2)
      - 38fd716; closing run from a clean checkout
      - GDS of both layouts, whole sign-off and the kit's extra rules of both
@@ -443,3 +453,13 @@ buffers and repairs.
      - 0, extra rules 0
      - 2.580
      - 19-closing-signoff.rst, 19-fill-extra-rules.rst
+   * - 20 rebuild of 1.2, tool rows again, fill checks' targets mended
+     - 2189f0a, then the mended targets (development run)
+     - GDS of both layouts (databases as in run 19); mutants and routing again; density and XOR
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 2.580
+     - 20-rebuild-review.rst
