@@ -88,3 +88,19 @@ reports and the routing check), with the XOR's self-test passed first. The
 whole ``make signoff`` was not run again with the mended targets: what it
 adds to them is the order of two calls, and the extra rules and the rest
 of sign-off were not rerun on the unchanged layouts.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 575b58c, started with an emptied
+environment (``env -i`` with only a standard ``PATH``), failed after 10 min
+17 s in ``make cases-current``: the generator ran under the distribution's
+``python3`` (numpy 2.2.4) and wrote six words of ``tests/cases/latency.hex``
+and ``tests/cases/workload.hex`` one bit apart from the committed ones (the
+model's latency-window doubles, for example ``41074a45f54e8957`` against
+``...8955``). Under the machine's Python (the default ``python3`` on its
+``PATH``, numpy 2.4.6) and under ``$PYTHON_EXE`` the generator reproduces the
+committed files exactly. The vectors' last bits therefore depend on the
+numerical library, and the generator is not pinned to an interpreter; this
+stays a listed weakness. ``.ci/run`` on a clean clone of commit 3d7d3e6 with
+the machine's environment passed: ``make ci`` exit 0 in 11 min 49 s.
