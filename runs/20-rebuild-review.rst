@@ -28,7 +28,7 @@ signoff/pwmc.toml --only routing -j 4`` on the rebuilt 1.0 database ran in
 nets on TopMetal2 at the bond pads (clk, fault_n, irq_n, mute_n, pwm_a[0]
 and 31 more), the open item of ``signoff/pending``. The ECO's rows were not
 run again: its database is byte for byte run 19's too, under the same
-version of the command.
+version of the command. Short excerpts: ``doc/excerpts/signoff-run20.txt``.
 
 Targets of the fill checks mended
 ---------------------------------
