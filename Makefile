@@ -5,7 +5,6 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 
 export PWMC_SIM ?= $(SIMULATOR)
 CONFIG := signoff/pwmc.toml
@@ -49,8 +48,7 @@ cases-current:
 	git diff --exit-code --stat -- tests/cases
 
 # Everything CI runs
-ci: function cases-current eco-function-ci eco-cases-current synth place-global check-floorplan equivalence-placed \
-  early-placed fill-xor-selftest
+ci: function cases-current synth place-global check-floorplan equivalence-placed early-placed
 	@echo "ci: all steps passed"
 
 # Own checks beside sign-off
@@ -191,9 +189,10 @@ views-selftest:
 	$(VIEW_CHECK) --self-test slacks $(VIEW_CHECK_SIGNOFF) $(VIEW_CHECK_LIBS) --tolerance-ps 10
 	@echo "views-selftest: every check failed on its bad input"
 
-# Whole sign-off from a clean checkout: the 1.0 layout to GDS and the fault filter
-# ECO on it, each with its hand-off views, the sign-off command and the project's
-# own checks on its final layout
+# Whole sign-off from a clean checkout: the layout to GDS with its hand-off views,
+# the sign-off command and the project's own checks on the final layout, the
+# equivalence of the final netlist, the unit benches, the survivor proofs, the
+# density report and the kit's extra DRC rules
 SIGNOFF_OUT ?= build/signoff/pwmc
 SIGNOFF_STATUS = $(SIGNOFF_OUT).status
 FINAL_CHECKS = OWN_DB=$(FINAL_DIR)/final.def OWN_DEF=$(FINAL_DIR)/final.def OWN_NETLIST=$(FINAL_DIR)/final.v \
@@ -207,48 +206,28 @@ FINAL_CHECKS = OWN_DB=$(FINAL_DIR)/final.def OWN_DEF=$(FINAL_DIR)/final.def OWN_
 PAD_LIST = python3 flow/pad_list.py --def $(FINAL_DIR)/final.def --source "$(PAD_SOURCE)"
 PAD_SOURCE ?= the final layout of commit $(shell git rev-parse --short HEAD)
 
-# Levels of the sign-off, each with its layout, scan chains, netlist, views and RTL
-# The four-state self-test breaks a copy of the 1.0 RTL at both levels.
-OWN_FOURSTATE_DIR ?= $(FOURSTATE_DIR)
-ECO_LEVEL = CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/pwmc_eco1 FINAL_DIR=$(ECO_FINAL_DIR) \
-  PNR_DIR=$(ECO_PNR_DIR) SYNTH_NETLIST=$(abspath $(ECO_NETLIST)) VIEWS_DIR=build/eco/views \
-  OWN_FOURSTATE_DIR=$(ECO_DIR)/fourstate
+# Results of the steps besides the command, each an exit status
+SIGNOFF_STEPS = equivalence unit survivors density extra
 
 .PHONY: signoff signoff-level doc-pads
 signoff: synth final
 	$(MAKE) --no-print-directory extra-rules-start EXTRA_NAME=pwmc_extra
-	$(MAKE) --no-print-directory views eco-final
-	$(MAKE) --no-print-directory extra-rules-start EXTRA_NAME=pwmc_eco1_extra
-	$(MAKE) --no-print-directory views FINAL_DIR=$(ECO_FINAL_DIR) PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=build/eco/views
-	-$(MAKE) --no-print-directory layout-unchanged layout-unchanged-selftest; echo $$? > build/signoff/layout.unchanged
-	-$(MAKE) --no-print-directory fill-reports; echo $$? > build/signoff/fill.reports
-	-$(MAKE) --no-print-directory fill-xor-start
-	-$(MAKE) --no-print-directory signoff-level SIGNOFF_JOBS=7
+	$(MAKE) --no-print-directory views
+	-$(MAKE) --no-print-directory fill-reports; echo $$? > build/signoff/pwmc.density
+	-$(MAKE) --no-print-directory signoff-level SIGNOFF_JOBS=11
 	-$(MAKE) --no-print-directory survivor-proofs; echo $$? > build/signoff/pwmc.survivors
-	$(MAKE) --no-print-directory eco-fourstate-list
-	-$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) SIGNOFF_JOBS=7
-	-$(MAKE) --no-print-directory eco-equivalence; echo $$? > build/signoff/pwmc_eco1.equivalence
-	-$(MAKE) --no-print-directory eco-survivor-proofs; echo $$? > build/signoff/pwmc_eco1.survivors
-	-$(MAKE) --no-print-directory eco-unit; echo $$? > build/signoff/pwmc_eco1.unit
-	@for level in build/signoff/pwmc build/signoff/pwmc_eco1; do echo "signoff: $$level: $$(cat $$level.status)"; done
-	@echo "signoff: equivalence of the ECO netlist $$(cat build/signoff/pwmc_eco1.equivalence)"
-	@echo "signoff: survivor proofs $$(cat build/signoff/pwmc.survivors) (1.0), $$(cat build/signoff/pwmc_eco1.survivors) (ECO)"
-	@echo "signoff: unit benches of the ECO's patched copy $$(cat build/signoff/pwmc_eco1.unit)"
-	-$(MAKE) --no-print-directory fill-xor-wait; echo $$? > build/signoff/fill.xor
-	-$(MAKE) --no-print-directory extra-rules-wait EXTRA_NAME=pwmc_extra; echo $$? > build/signoff/pwmc_extra.result
-	-$(MAKE) --no-print-directory extra-rules-wait EXTRA_NAME=pwmc_eco1_extra; echo $$? > build/signoff/pwmc_eco1_extra.result
-	@echo "signoff: 1.0 and ECO databases as in release 1.1 $$(cat build/signoff/layout.unchanged)"
-	@echo "signoff: density reports $$(cat build/signoff/fill.reports), fill XOR against release 1.1 $$(cat build/signoff/fill.xor)"
-	@echo "signoff: extra rules $$(cat build/signoff/pwmc_extra.result) (1.0), $$(cat build/signoff/pwmc_eco1_extra.result) (ECO)"
-	@for level in build/signoff/pwmc build/signoff/pwmc_eco1; do echo "signoff: $$level: $$(cat $$level.status)"; done
-	@! cat build/signoff/pwmc.status build/signoff/pwmc_eco1.status | grep -qv 'command 0, own checks 0, self-tests 0'
-	@test "$$(cat build/signoff/pwmc_eco1.equivalence build/signoff/pwmc.survivors build/signoff/pwmc_eco1.survivors \
-	  build/signoff/pwmc_eco1.unit build/signoff/layout.unchanged build/signoff/fill.reports build/signoff/fill.xor \
-	  build/signoff/pwmc_extra.result build/signoff/pwmc_eco1_extra.result | tr -d '\n')" = 000000000
+	-$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FINAL_DIR)/final.v; \
+	  echo $$? > build/signoff/pwmc.equivalence
+	-$(MAKE) --no-print-directory unit; echo $$? > build/signoff/pwmc.unit
+	-$(MAKE) --no-print-directory extra-rules-wait EXTRA_NAME=pwmc_extra; echo $$? > build/signoff/pwmc.extra
+	@for step in $(SIGNOFF_STEPS); do echo "signoff: $$step $$(cat build/signoff/pwmc.$$step)"; done
+	@echo "signoff: $(SIGNOFF_OUT): $$(cat $(SIGNOFF_STATUS))"
+	@grep -qx 'command 0, own checks 0, self-tests 0' $(SIGNOFF_STATUS)
+	@test "$$(for step in $(SIGNOFF_STEPS); do cat build/signoff/pwmc.$$step; done | tr -d '\n')" = 00000
 
 # The kit's extra DRC rules, beside the rest of the sign-off
-# Each runs in the background from the moment its GDS exists, with a pinned number
-# of decks at a time (each deck runs on one core); the sign-off waits for both at its
+# It runs in the background from the moment the GDS exists, with a pinned number
+# of decks at a time (each deck runs on one core); the sign-off waits for it at its
 # end. A run fails on a marker unless its rule stands in signoff/pending, and on a
 # run that has not ended within EXTRA_HOURS.
 EXTRA_JOBS ?= 4
@@ -275,81 +254,31 @@ extra-rules-wait:
 	@echo "extra rules: $(EXTRA_NAME) ended with status $$(cat build/signoff/$(EXTRA_NAME).command)"
 	@test "$$(cat build/signoff/$(EXTRA_NAME).command)" = 0
 
-# Both, in the foreground, on layouts already built
+# In the foreground, on a layout already built
 extra-rules:
 	$(MAKE) --no-print-directory extra-rules-start EXTRA_NAME=pwmc_extra
-	$(MAKE) --no-print-directory extra-rules-start EXTRA_NAME=pwmc_eco1_extra
-	-$(MAKE) --no-print-directory extra-rules-wait EXTRA_NAME=pwmc_extra
-	$(MAKE) --no-print-directory extra-rules-wait EXTRA_NAME=pwmc_eco1_extra
+	$(MAKE) --no-print-directory extra-rules-wait EXTRA_NAME=pwmc_extra
 
-# The routed 1.0 and ECO databases must stay as release 1.1 built them: fill is
-# streamed into the GDS alone. flow/layout.md5 holds their md5 sums.
-.PHONY: layout-unchanged layout-unchanged-selftest
-layout-unchanged:
-	md5sum --check --strict flow/layout.md5
-
-layout-unchanged-selftest:
-	awk 'NR == 1 {$$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2); print $$1 "  " $$2; next} {print}' \
-	  flow/layout.md5 > build/signoff/layout-bad.md5
-	! md5sum --check --strict build/signoff/layout-bad.md5 > build/signoff/layout-bad.log 2>&1
-	grep -qx "$$(awk 'NR == 1 {print $$2}' flow/layout.md5): FAILED" build/signoff/layout-bad.log
-	@echo "layout-unchanged-selftest: one changed sum failed, as it must"
-
-# Density of each filled layer, and the fill against release 1.1's
-# FILL_REFERENCE is the last commit whose fill script release 1.1 used. Its fill is
-# built again from the same cells GDS, and the XOR of the two final GDS files may
-# differ on the fill datatype only. The two builds run in the background, beside
-# the sign-off, and fill-xor-wait collects them.
-FILL_REFERENCE ?= 412505a
-FILL_LAYOUTS = build/flow build/eco/flow
-.PHONY: fill-reports fill-xor-start fill-xor-wait fill-xor-selftest
-# Each report's exit status counts, not tee's.
+# Density of each filled layer on the final GDS; the report's own exit status counts
+.PHONY: fill-reports
 fill-reports:
 	mkdir -p build/signoff
-	for level in "pwmc build/flow 1.0" "pwmc_eco1 build/eco/flow ECO"; do set -- $$level; \
-	  $(PYTHON_EXE) flow/density_report.py --gds $$2/final.gds --threads 4 --label "($$3)" \
-	    --json build/signoff/$$1-density.json | tee build/signoff/$$1-density.txt; \
-	  test $${PIPESTATUS[0]} -eq 0 || exit 1; done
+	$(PYTHON_EXE) flow/density_report.py --gds $(FINAL_DIR)/final.gds --threads 4 --label "(final layout)" \
+	  --json build/signoff/pwmc-density.json > build/signoff/pwmc-density.txt
+	cat build/signoff/pwmc-density.txt
 
-# A start that fails leaves no log, and fill-xor-wait then fails at once; the folder
-# is emptied first, so that no status of an earlier start is read.
-fill-xor-start:
-	rm -rf build/fill_reference
-	mkdir -p build/fill_reference
-	git show $(FILL_REFERENCE):flow/fill_gds.py > build/fill_reference/fill_gds.py
-	for dir in $(FILL_LAYOUTS); do \
-	  out=build/fill_reference/$$(echo $$dir | tr / _); mkdir -p $$out; : > $$out.log; \
-	  setsid sh -c "{ $(PYTHON_EXE) build/fill_reference/fill_gds.py --gds $$dir/cells.gds --seal-ring $$dir/seal_ring.gds \
-	      --out $$out/fill.gds && \
-	    $(call stream_from,$$dir) --add $$dir/seal_ring.gds $$out/fill.gds --out $$out/final.gds && \
-	    $(PYTHON_EXE) flow/gds_xor.py --old $$out/final.gds --new $$dir/final.gds --must-differ --threads 2; \
-	  } >> $$out.log 2>&1; echo \$$? > $$out.status" </dev/null >/dev/null 2>&1 & \
-	done
-	@echo "fill XOR: reference fills of $(FILL_REFERENCE) started in the background"
-
-fill-xor-wait: fill-xor-selftest
-	@end=$$(( $$(date +%s) + $(EXTRA_HOURS) * 3600 )); \
-	for dir in $(FILL_LAYOUTS); do out=build/fill_reference/$$(echo $$dir | tr / _); \
-	  $(call wait_for,$$out.status,$$out.log,fill XOR: $$dir); \
-	  grep -E '^(fill|FAIL|XOR)' $$out.log; echo "fill XOR: $$dir status $$(cat $$out.status)"; done
-	@for dir in $(FILL_LAYOUTS); do test "$$(cat build/fill_reference/$$(echo $$dir | tr / _).status)" = 0 || exit 1; done
-
-fill-xor-selftest:
-	$(PYTHON_EXE) flow/gds_xor.py --self-test
-
-# Proofs of the mutant survivors, on sign-off's mutant report of 1.0
+# Proofs of the mutant survivors, on sign-off's mutant report
 .PHONY: survivor-proofs
 survivor-proofs:
 	python3 scripts/survivors/run.py --report build/signoff/pwmc/mutants --work build/survivors
 
 # One level: the command, then every own check and its self-test on the level's layout
-# make signoff gives the command 7 cores, since the extra rules of both layouts hold
-# eight more beside it.
+# make signoff gives the command 11 cores, since the extra rules hold four more beside it.
 SIGNOFF_JOBS ?= 12
 signoff-level:
 	mkdir -p build/signoff
 	-signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).command
-	-{ $(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) FOURSTATE_DIR=$(OWN_FOURSTATE_DIR) && \
+	-{ $(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) && \
 	   $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DIR)/final.def && \
 	   $(PAD_LIST) --out $(SIGNOFF_OUT)-pads.rst && \
 	   $(MAKE) --no-print-directory views-signoff VIEWS_SIGNOFF=$(SIGNOFF_OUT); }; echo $$? > $(SIGNOFF_OUT).own

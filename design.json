@@ -2,6 +2,7 @@
   "top": "pwmc_chip",
   "files": [
     "rtl/pwmc_sync.sv",
+    "rtl/pwmc_glitch_filter.sv",
     "rtl/pwmc_reset_sync.sv",
     "rtl/pwmc_clock_gate.sv",
     "rtl/pwmc_clock_mux.sv",
@@ -63,7 +64,8 @@
       "+test=workload",
       "+test=latency",
       "+test=resets",
-      "+test=ring"
+      "+test=ring",
+      "+test=fault"
     ]
   },
   "spec": "doc/specification.rst",

@@ -119,7 +119,10 @@ Asynchronous inputs
 bounded to one core period (7.142 ns) from its pad to the first flop of its
 synchronizer, and no hold applies. ``mute_n`` and ``fault_n`` pass two-flop
 synchronizers on ``clk``, which read as asserted while the core is in
-reset.
+reset. ``fault_n`` then passes a glitch filter that ignores low pulses of
+6 clk periods (42.9 ns) or shorter and acts on every pulse of 9 periods
+(64.3 ns) or longer. The fault filter section of the specification gives
+the exact bounds.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +138,7 @@ reset.
      - Audio from the next carrier trough, once both halves of the period
        are ready
    * - ``fault_n``
-     - Every PWM pad low at once, behind the synchronizer's two cycles
+     - Every PWM pad low once the filter has seen eight cycles of it
      - Pads follow the period's mode from the next carrier trough
 
 ``test_mode`` and ``scan_en`` must be held low in operation. The functional

@@ -85,7 +85,8 @@ the coordinates of every pad in the final layout.
      - In
      - sg13g2_IOPadIn
      - Asynchronous
-     - Power stage fault, active low
+     - Power stage fault, active low. Low pulses of 6 clk periods or shorter
+       are ignored.
    * - ``irq_n``
      - North 12
      - Out

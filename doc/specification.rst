@@ -172,6 +172,117 @@ The core reset is released in the second clk rising edge after its source
 rises. ``carrier_count`` is 0 in the first cycle in which ``core_rst_n``
 is high.
 
+Fault filter
+============
+
+``fault_n`` passes the two-flop synchronizer ``u_fault_sync`` and then the
+glitch filter ``u_fault_filter`` (``pwmc_glitch_filter``), both on clk. In
+the car the pin is the wired-OR of the eight power stages' fault outputs,
+and switching couples low pulses of up to 40 ns onto it. The filter keeps
+those pulses away from the pads.
+
+The filter holds a state and counts the consecutive cycles in which the
+synchronized pin differs from it. In the eighth such cycle the filtered
+fault takes the synchronized value at once, and the state follows from the
+next cycle. A cycle in which the two agree clears the count. The filtered
+fault therefore rises in the eighth consecutive cycle in which the
+synchronized fault is high, and falls in the eighth consecutive cycle in
+which it is low.
+
+The filtered fault is the ``fault`` of the edge path and of the register
+file. It turns every pad low, holds the pads low until a trough, lets them
+follow the period's mode again from a trough, sets the FAULT status bit and,
+through it, asserts ``irq_n``. FAULT_REQ in the LIVE register reads the
+synchronized pin without the filter.
+
+After a core reset
+------------------
+
+Count cycles from cycle 0, the first cycle in which ``core_rst_n`` is high.
+The synchronizer reads a fault in cycles 0 and 1, and the filter's state is a
+fault. With ``fault_n`` high, the synchronized fault is low from cycle 2 and
+the filtered fault falls in cycle 9. The filtered fault therefore reads as a
+fault in cycles 0 to 8, and the pads stay low until the end of the first
+count 383, for the whole first carrier period. The status events are masked
+in the same nine cycles, so a core reset alone never sets FAULT.
+
+The filtered fault falls in cycle 9 only if the synchronizer's first stage
+samples the pin high at each rising edge from the one that begins cycle 1 to
+the one that begins cycle 8. Otherwise it is still high in cycle 9, and
+FAULT is set at the end of cycle 9. This covers three cases:
+
+* ``fault_n`` low through the reset and still low at the edge that begins
+  cycle 1. Without the filter FAULT was set in the same case, two cycles
+  after the reset.
+* ``fault_n`` high through the reset and falling before the edge that begins
+  cycle 1, and staying low.
+* A low pulse of any length that the first stage samples in cycles 1 to 8.
+  Such a pulse merges with the filter's reset state, and the filtered fault
+  falls only in the eighth clear cycle after it.
+
+The last case is the only exception to the rule for short pulses below: a
+short pulse in the first nine cycles after a core reset sets FAULT and
+asserts ``irq_n``. The pads are low for the whole first carrier period in any
+case.
+
+At the pins
+-----------
+
+From cycle 9 after a core reset on, a low pulse of ``fault_n`` is sampled by
+the first synchronizer stage at
+``n`` consecutive clk edges, and the synchronized fault is then high for
+``n`` consecutive cycles. The filter acts when ``n`` is 8 or more. An edge
+can take part only if it falls inside the pulse widened by the first
+stage's setup and hold window and by the difference between the input
+pad's rise and fall delays, together well under 1 ns. Edges come once every
+period ``T`` of 7.142 ns, so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Low pulse at the pin
+     - Edges that sample it low
+     - Pads, FAULT and ``irq_n``
+   * - 6 periods (42.9 ns) or shorter
+     - 6 or 7 at most
+     - Never change
+   * - 7 periods (50.0 ns)
+     - 7, or 8 when a clk edge falls inside both windows
+     - Changed only in that case
+   * - 8 periods (57.1 ns)
+     - 8 or 9, or 7 when a clk edge falls inside one window
+     - Changed unless only 7 edges sample it
+   * - 9 periods (64.3 ns) or longer
+     - 8 or more
+     - Always changed
+
+In general a pulse up to 7T less the window never acts and a pulse of 8T
+plus the window always acts.
+
+For a pulse that acts, let ``E1`` be the first clk edge that samples the
+low. The filtered fault rises in the cycle after ``E9``, the sixteen pad
+registers take it at ``E10``, and the pads are low the clock-to-out after
+that. ``E1`` comes at most one period plus ``d`` after the falling edge,
+where ``d`` is the pin's delay to the first stage, plus its setup time,
+less the clock insertion delay at that stage. Every pad is therefore low
+within ``10 T + d + t_co`` of the falling edge at the pin, where ``t_co`` is
+the PWM clock-to-out from the clk pad. This meets the 12 cycles (85.7 ns)
+asked for when ``d + t_co`` is at most ``2 T``, 14.28 ns. The port budgets
+alone do not promise that: they allow ``d`` up to 7.142 ns less the insertion
+delay and ``t_co`` up to 12 ns. The layout of release 1.1 meets it at
+the slow corner with ``d`` of 2.84 ns (4.88 ns from the pin to the first
+stage with its setup time, less 2.04 ns of clock insertion) and ``t_co`` of
+7.66 ns, 10.50 ns together, so every pad is low within 81.9 ns (11.5
+periods) of the falling edge. The FAULT bit is set at ``E10`` as well. ``irq_n``
+is a register one cycle behind STATUS, so it goes low at ``E11``, its
+clock-to-out later.
+
+A release is filtered the same way. The filtered fault falls in the eighth
+consecutive cycle in which the synchronized pin is high, and the pads follow
+the period's mode from count 0 after the next count 383 at which the filtered
+fault is low. A high pulse of the pin during a fault is ignored by the same
+rule as a low pulse in operation.
+
 Crossings between domains
 =========================
 

@@ -89,8 +89,10 @@ module pwmc_core #(
   // Asynchronous pad inputs
   logic mute_req;
   logic fault_req;
+  logic fault_live;
   logic mute_n_sync;
   logic fault_n_sync;
+  logic fault_n_filtered;
 
   pwmc_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_mute_sync (
     .clk   (clk),
@@ -106,8 +108,17 @@ module pwmc_core #(
     .q     (fault_n_sync)
   );
 
-  assign mute_req  = ~mute_n_sync;
-  assign fault_req = ~fault_n_sync;
+  // Ignore fault pulses shorter than the filter's eight cycles
+  pwmc_glitch_filter #(.CYCLES(8), .RESET_VALUE(1'b0)) u_fault_filter (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (fault_n_sync),
+    .q     (fault_n_filtered)
+  );
+
+  assign mute_req   = ~mute_n_sync;
+  assign fault_req  = ~fault_n_filtered;
+  assign fault_live = ~fault_n_sync;
 
   // Carrier
   logic [8:0] carrier_count;
@@ -295,6 +306,7 @@ module pwmc_core #(
     .clamp_status    (clamp_status),
     .mute_req        (mute_req),
     .fault_req       (fault_req),
+    .fault_live      (fault_live),
     .irq_n           (irq_n)
   );
 

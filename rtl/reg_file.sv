@@ -32,6 +32,7 @@ module reg_file (
   input  logic [7:0]  clamp_status,
   input  logic        mute_req,
   input  logic        fault_req,
+  input  logic        fault_live,
   output logic        irq_n
 );
 
@@ -217,7 +218,7 @@ module reg_file (
   end
 
   // Status events
-  logic [1:0] core_settle;
+  logic [8:0] core_settle;
   logic       locked_last;
   logic       core_up;
   logic       coef_dropped_event;
@@ -227,18 +228,18 @@ module reg_file (
   logic [3:0] status_flags;
   logic [7:0] clamp_seen;
 
-  // The fault and mute synchronizers read asserted for two cycles after a core reset
+  // The fault filter reads asserted for nine cycles after a core reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_settle <= 2'b00;
+      core_settle <= 9'd0;
       locked_last <= 1'b0;
     end else begin
-      core_settle <= {core_settle[0], core_rst_n};
+      core_settle <= {core_settle[7:0], core_rst_n};
       locked_last <= locked;
     end
   end
 
-  assign core_up = core_rst_n && core_settle[1];
+  assign core_up = core_rst_n && core_settle[8];
 
   assign coef_dropped_event = coef_drop_now || (coef_write_pending && !core_rst_n);
 
@@ -372,7 +373,7 @@ module reg_file (
     end else if (hit_irq_enable) begin
       read_data = {irq_clamp_enable, 4'd0, irq_flag_enable};
     end else if (hit_live) begin
-      read_data = {10'd0, !core_rst_n, fault_req, mute_req, edge_live, history_ready, locked};
+      read_data = {10'd0, !core_rst_n, fault_live, mute_req, edge_live, history_ready, locked};
     end else if (hit_period) begin
       read_data = period_status;
     end else if (hit_coef_addr) begin

@@ -1,4 +1,4 @@
-# The kit's extra DRC rules on the 1.0 layout
+# The kit's extra DRC rules on the final layout
 # The main rules run in signoff/pwmc.toml. These run beside it, with --only drc,
 # started by `make signoff` as soon as the final GDS exists; they take over two
 # hours on one core for the largest deck.

@@ -12,7 +12,7 @@ CASES = ROOT / "tests" / "cases"
 
 SECTION = {"config": 1, "pins": 2, "sdo": 6, "pads": 7, "checks": 8}
 PIN_TEST_MODE = 4
-CHECK_KINDS = {"steady": 2, "rail": 3, "mute": 4, "fault": 5, "still": 6}
+CHECK_KINDS = {"steady": 2, "rail": 3, "mute": 4, "fault": 5, "still": 6, "irq": 7}
 IRQ_N = 1 << 16
 
 
@@ -101,6 +101,25 @@ def move_check(kind, shift):
     return spoil
 
 
+def shift_check(kind, number, start_shift, end_shift, expected, argument=None):
+    """Move the start or end of one window of a kind, counted in file order."""
+    def spoil(words, sections):
+        base, size = sections[SECTION["checks"]]
+        seen = 0
+        for index in range(base, base + size, 2):
+            if words[index] >> 56 != CHECK_KINDS[kind]:
+                continue
+            if argument is not None and (words[index] >> 40) & 0xFFFF != argument:
+                continue
+            if seen == number:
+                words[index] += start_shift
+                words[index + 1] += end_shift
+                return expected
+            seen += 1
+        raise ValueError(f"no {kind} check number {number}")
+    return spoil
+
+
 def widen_rail(words, sections):
     """Hold channel 4's legs to the rail check, though they switch."""
     base, size = sections[SECTION["checks"]]
@@ -133,6 +152,13 @@ SPOILS = [
     ("latency", "rail on a switching leg", widen_rail),
     ("latency", "still on a switching leg", widen_still),
     ("latency", "fault window over audio", move_check("fault", 3 * 384)),
+    ("fault", "pads", spoil_pads),
+    ("fault", "irq_n", spoil_irq),
+    ("fault", "fault window from the ninth edge", shift_check("fault", 5, -1, 0, "under fault")),
+    ("fault", "fault window past the trough", shift_check("fault", 5, 0, 1, "under fault")),
+    ("fault", "mute window into a fault", shift_check("mute", 5, -1, 0, "the mute pattern")),
+    ("fault", "irq_n low a cycle early", shift_check("irq", 5, -1, 0, "irq_n is", argument=0)),
+    ("fault", "irq_n high a cycle late", shift_check("irq", 5, 0, 1, "irq_n is", argument=0)),
 ]
 
 

@@ -81,6 +81,7 @@ module pwmc_tb;
   localparam int CHECK_MUTE = 4;
   localparam int CHECK_FAULT = 5;
   localparam int CHECK_STILL = 6;
+  localparam int CHECK_IRQ = 7;
 
   localparam int CARRIER = 384;
   localparam int HALF = 192;
@@ -575,6 +576,12 @@ module pwmc_tb;
             fail($sformatf("cycle %0d: %s beyond the carrier switched to %b, it must hold still from cycle %0d",
                            cycle, pad_name(pad), pads[pad], check_start[index]));
           end
+        end
+      end
+      CHECK_IRQ: begin
+        if (irq_n !== check_argument[index][0]) begin
+          fail($sformatf("cycle %0d: irq_n is %b, it must be %b from cycle %0d to %0d", cycle, irq_n,
+                         check_argument[index][0], check_start[index], check_end[index]));
         end
       end
       default: begin

@@ -44,7 +44,7 @@ the core reset.
    * - ``fault``
      - in
      - 1
-     - Synchronized ``fault_n`` pad, high for a fault.
+     - Synchronized and filtered ``fault_n`` pad, high for a fault.
    * - ``scan_en``
      - in
      - 1
@@ -411,7 +411,7 @@ error store, the ticks and the clean and ready flags. It also holds the pads
 low, and they stay low until the end of the first count 383 after the reset at
 which ``fault`` is low. The pads then carry the mute pattern, because the rate
 tracker leaves reset unlocked and ``audio_run`` is low. In ``pwmc_core`` the
-fault synchronizer also reads high for its first two cycles, so the pads are low
+fault filter also reads high for its first nine cycles, so the pads are low
 for the whole first carrier period after a core reset.
 
 Verification

@@ -112,7 +112,8 @@ STATUS
 A bit is set by its event and stays set until you write 1 to it. An event in
 the same cycle as the clear wins, so a bit whose condition still holds is set
 again at once. LOCK_LOST, FAULT and CLAMP are not set while the core is in
-reset or in the two cycles after it, while the input synchronizers refill.
+reset or in the nine cycles after it, while the fault synchronizer refills
+and the fault filter settles.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +126,9 @@ reset or in the two cycles after it, while the input synchronizers refill.
      - the rate tracker leaves lock. A core reset does not set it.
    * - 1
      - FAULT
-     - ``fault_n`` is low.
+     - the filtered fault is high, as the fault filter section of the
+       specification defines it. Low pulses of ``fault_n`` of 6 clk periods
+       or shorter never set it.
    * - 2
      - RING_ERROR
      - a frame for this controller failed its check field, broke off, or
@@ -168,7 +171,8 @@ LIVE
      - The ``mute_n`` pin is low.
    * - 4
      - FAULT_REQ
-     - The ``fault_n`` pin is low.
+     - The ``fault_n`` pin is low, as its synchronizer reads it, without the
+       fault filter.
    * - 5
      - CORE_RESET
      - The core is in reset.

@@ -27,6 +27,9 @@ FETCH_SLACK_CLOCKS = 20
 # Clk cycles after test_mode rises before ring_sdo is compared again
 TEST_SETTLE_CYCLES = 3
 
+# Fault filter: the filtered fault follows the synchronized pin in the eighth cycle that differs from it
+FAULT_FILTER_CYCLES = 8
+
 
 @dataclass
 class Stimulus:
@@ -131,6 +134,7 @@ class Result:
     pads: list = field(default_factory=list)
     edge_live: list = field(default_factory=list)
     clamp_status: list = field(default_factory=list)
+    fault: list = field(default_factory=list)
     epochs: list = field(default_factory=list)
     periods: list = field(default_factory=list)
     rx_resets: list = field(default_factory=list)
@@ -152,6 +156,20 @@ def sync_level(stimulus, events, edges, release, cycle):
     if cycle < 2:
         return 0
     return stimulus.level(events, edges[release + cycle - 1])
+
+
+def fault_filter(synchronized, cycles=FAULT_FILTER_CYCLES):
+    """Filtered fault in each core cycle, from the synchronized fault; the state starts as a fault."""
+    state, count, filtered = 1, 0, []
+    for value in synchronized:
+        if value != state:
+            count += 1
+            if count == cycles:
+                state, count = value, 0
+        else:
+            count = 0
+        filtered.append(state)
+    return filtered
 
 
 def pulse_times(stimulus, first, last):
@@ -312,6 +330,7 @@ def run_epoch(stimulus, control, clk_edges, changes, rx_resets, release, end_ps,
         muted = (not sync_level(stimulus, stimulus.mute_n, clk_edges, release, n)) or value_at(cfg_mute, n)
         mute.append(1 if muted else 0)
         fault.append(0 if sync_level(stimulus, stimulus.fault_n, clk_edges, release, n) else 1)
+    fault = fault_filter(fault)
     if 1 in audio_run:
         epoch.audio_start = audio_run.index(1)
         fir = filter_outputs(epoch, control, epoch.audio_start - CARRIER)
@@ -325,6 +344,7 @@ def run_epoch(stimulus, control, clk_edges, changes, rx_resets, release, end_ps,
         result.pads[release + n] = word
         result.edge_live[release + n] = outcome.edge_live[n]
         result.clamp_status[release + n] = outcome.clamp_status[n]
+        result.fault[release + n] = fault[n]
     for record in outcome.periods:
         record = dict(record)
         record["start"] += release
@@ -339,7 +359,7 @@ def simulate(stimulus, control):
     rx_resets = rx_reset_intervals(stimulus, control, bclk_times)
     changes = frontend.receive(bclk_times, fsync, sd0, sd1, [(fall, rise) for fall, rise in rx_resets])
     result = Result(pads=[None] * stimulus.end_cycle, edge_live=[0] * stimulus.end_cycle,
-                    clamp_status=[0] * stimulus.end_cycle, rx_resets=rx_resets)
+                    clamp_status=[0] * stimulus.end_cycle, fault=[0] * stimulus.end_cycle, rx_resets=rx_resets)
 
     # Pads are low from the first negedge after a core reset asserts
     for fall, rise in stimulus.low_intervals(stimulus.rst_n, 0):
@@ -612,6 +632,9 @@ def ring_out(stimulus, traffic, read_word):
 
 SYNC_REFILL_CYCLES = 2
 
+# Status events wait for the fault filter to settle after a core reset
+STATUS_SETTLE_CYCLES = 9
+
 # STATUS and IRQ_ENABLE bits that exist: 3:0 and the clamp bits 15:8
 STATUS_BITS = 0xFF0F
 
@@ -728,18 +751,14 @@ class Registers:
         count = stimulus.end_cycle
         events = np.zeros(count, dtype=np.int64)
 
-        # The fault and clamp inputs count from the third cycle after a core reset
+        # The fault and clamp inputs count from the tenth cycle after a core reset
         core_up = np.ones(count, dtype=bool)
         for first, last in self.core_resets:
-            core_up[max(0, first):max(0, min(count, last + SYNC_REFILL_CYCLES + 1))] = False
+            core_up[max(0, first):max(0, min(count, last + STATUS_SETTLE_CYCLES + 1))] = False
 
-        # FAULT is the fault_n pin at the edge before the cycle, through two flops
-        pins = sorted(stimulus.fault_n)
-        times = [at for at, _ in pins]
-        levels = [1] + [level for _, level in pins]
-        edges = stimulus.clk_offset_ps + (np.arange(count) - 1) * stimulus.clk_period_ps
-        fault_low = np.array(levels)[np.searchsorted(np.array(times, dtype=np.int64), edges, side="left")] == 0
-        events[core_up & fault_low] |= ring.FAULT
+        # FAULT is the filtered fault
+        fault = np.array(self.result.fault, dtype=bool)
+        events[core_up & fault] |= ring.FAULT
 
         clamp = np.array([value or 0 for value in self.result.clamp_status], dtype=np.int64)
         events[core_up] |= clamp[core_up] << 8

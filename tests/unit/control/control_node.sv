@@ -15,6 +15,7 @@ module control_node (
   input  logic [7:0]  clamp_status,
   input  logic        mute_req,
   input  logic        fault_req,
+  input  logic        fault_live,
   output logic        core_rst_n,
   output logic        ring_rst_n,
   output logic        core_soft_reset,
@@ -117,6 +118,7 @@ module control_node (
     .clamp_status    (clamp_status),
     .mute_req        (mute_req),
     .fault_req       (fault_req),
+    .fault_live      (fault_live),
     .irq_n           (irq_n)
   );
 

@@ -46,7 +46,7 @@ OP_CHECK_SWEEP = 0x10
 OP_CHECK_IRQ = 0x11
 
 INPUTS = {"locked": 0, "history_ready": 1, "period_status": 2, "edge_live": 3,
-          "clamp_status": 4, "mute_req": 5, "fault_req": 6, "port_stall": 7}
+          "clamp_status": 4, "mute_req": 5, "fault_req": 6, "port_stall": 7, "fault_live": 8}
 
 # Field of the reply status in a one-word read frame
 STATUS_FIELD_ONE_WORD = 2 + ring.TURNAROUND_FIELDS + 1
@@ -127,7 +127,7 @@ class NodeModel:
             return self.irq_enable, 0
         if address == ring.LIVE:
             bits = [self.inputs["locked"], self.inputs["history_ready"], self.inputs["edge_live"],
-                    self.inputs["mute_req"], self.inputs["fault_req"], int(self.core_in_reset)]
+                    self.inputs["mute_req"], self.inputs["fault_live"], int(self.core_in_reset)]
             return sum(bit << i for i, bit in enumerate(bits)), 0
         if address == ring.PERIOD:
             return self.inputs["period_status"], 0
@@ -345,9 +345,18 @@ def status_tests(program):
     program.idle(10)
     program.write(node, ring.STATUS, [ring.FAULT])
     program.read(node, ring.STATUS, 1)
+    program.read(node, ring.LIVE, 1)
     program.set_input(node, "fault_req", 0)
     program.write(node, ring.STATUS, [ring.FAULT])
     program.read(node, ring.STATUS, 1)
+
+    # FAULT_REQ reads the unfiltered pin, which sets no STATUS bit
+    program.set_input(node, "fault_live", 1)
+    program.idle(10)
+    program.read(node, ring.LIVE, 1)
+    program.read(node, ring.STATUS, 1)
+    program.set_input(node, "fault_live", 0)
+    program.read(node, ring.LIVE, 1)
 
     # Clamp bits per channel
     program.set_input(node, "clamp_status", 0x05)

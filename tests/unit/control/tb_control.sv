@@ -48,6 +48,7 @@ module tb_control;
   logic [NODES-1:0]  edge_live = '0;
   logic [NODES-1:0]  mute_req = '0;
   logic [NODES-1:0]  fault_req = '0;
+  logic [NODES-1:0]  fault_live = '0;
   logic [15:0]       period_status [NODES];
   logic [7:0]        clamp_status [NODES];
 
@@ -77,7 +78,7 @@ module tb_control;
     .port_stall (port_stall[0]), .ring_sdi (link[0]), .ring_sdo (link[1]),
     .locked (locked[0]), .history_ready (history_ready[0]), .period_status (period_status[0]),
     .edge_live (edge_live[0]), .clamp_status (clamp_status[0]), .mute_req (mute_req[0]),
-    .fault_req (fault_req[0]), .core_rst_n (core_rst_n[0]), .ring_rst_n (ring_rst_n[0]),
+    .fault_req (fault_req[0]), .fault_live (fault_live[0]), .core_rst_n (core_rst_n[0]), .ring_rst_n (ring_rst_n[0]),
     .core_soft_reset (core_soft_reset[0]), .rx_soft_reset (rx_soft_reset[0]),
     .cfg_mute (cfg_mute[0]), .table_loaded (table_loaded[0]), .irq_n (irq_n[0]),
     .req_toggle (req_toggle[0]), .coef_wr_valid (coef_wr_valid[0])
@@ -88,7 +89,7 @@ module tb_control;
     .port_stall (port_stall[1]), .ring_sdi (link[1]), .ring_sdo (link[2]),
     .locked (locked[1]), .history_ready (history_ready[1]), .period_status (period_status[1]),
     .edge_live (edge_live[1]), .clamp_status (clamp_status[1]), .mute_req (mute_req[1]),
-    .fault_req (fault_req[1]), .core_rst_n (core_rst_n[1]), .ring_rst_n (ring_rst_n[1]),
+    .fault_req (fault_req[1]), .fault_live (fault_live[1]), .core_rst_n (core_rst_n[1]), .ring_rst_n (ring_rst_n[1]),
     .core_soft_reset (core_soft_reset[1]), .rx_soft_reset (rx_soft_reset[1]),
     .cfg_mute (cfg_mute[1]), .table_loaded (table_loaded[1]), .irq_n (irq_n[1]),
     .req_toggle (req_toggle[1]), .coef_wr_valid (coef_wr_valid[1])
@@ -99,7 +100,7 @@ module tb_control;
     .port_stall (port_stall[2]), .ring_sdi (link[2]), .ring_sdo (link[3]),
     .locked (locked[2]), .history_ready (history_ready[2]), .period_status (period_status[2]),
     .edge_live (edge_live[2]), .clamp_status (clamp_status[2]), .mute_req (mute_req[2]),
-    .fault_req (fault_req[2]), .core_rst_n (core_rst_n[2]), .ring_rst_n (ring_rst_n[2]),
+    .fault_req (fault_req[2]), .fault_live (fault_live[2]), .core_rst_n (core_rst_n[2]), .ring_rst_n (ring_rst_n[2]),
     .core_soft_reset (core_soft_reset[2]), .rx_soft_reset (rx_soft_reset[2]),
     .cfg_mute (cfg_mute[2]), .table_loaded (table_loaded[2]), .irq_n (irq_n[2]),
     .req_toggle (req_toggle[2]), .coef_wr_valid (coef_wr_valid[2])
@@ -507,6 +508,7 @@ module tb_control;
             4'd4: clamp_status[node] = argument[7:0];
             4'd5: mute_req[node] = argument[0];
             4'd6: fault_req[node] = argument[0];
+            4'd8: fault_live[node] = argument[0];
             default: port_stall[node] = argument[0];
           endcase
         end

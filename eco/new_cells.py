@@ -1,139 +1,0 @@
-#!/usr/bin/env python3
-"""New cells of the ECO
-
-Compares the synthesized netlist of the patched RTL with the frozen one and
-writes, as Tcl for the ECO stage, every register that the frozen netlist
-lacks together with the logic cone in front of its D pin. Each net that the
-new cells read but do not drive is given with its driver in the patched
-netlist, so the stage can find the same net in the routed database.
-"""
-
-import argparse
-import re
-import sys
-
-CELL = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
-OUTPUTS = {"Y", "X", "Q", "Q_N", "QN", "p2c", "GCLK"}
-
-
-def plain(name):
-    """Verilog name without the escape"""
-    return name[1:] if name.startswith("\\") else name
-
-
-def read_netlist(path):
-    cells = {}
-    for master, name, body in CELL.findall(open(path).read()):
-        pins = {pin: plain(net.strip()) for pin, net in PIN.findall(body) if net.strip()}
-        cells[plain(name)] = (master, pins)
-    print(f"new_cells: {path}: {len(cells)} cells")
-    return cells
-
-
-def is_register(master):
-    return master.startswith(("sg13g2_dfrbp", "sg13g2_sdfrbp", "sg13g2_dfrbpq", "sg13g2_sdfrbpq"))
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
-    parser.add_argument("--frozen", required=True, help="netlist of the frozen RTL")
-    parser.add_argument("--out", required=True, help="Tcl file to write")
-    args = parser.parse_args()
-
-    patched = read_netlist(args.patched)
-    frozen = read_netlist(args.frozen)
-
-    # Index drivers and loads
-    driver = {}
-    loads = {}
-    for name, (master, pins) in patched.items():
-        for pin, net in pins.items():
-            if pin in OUTPUTS:
-                driver[net] = (name, pin)
-            else:
-                loads.setdefault(net, []).append((name, pin))
-
-    # Find registers that the frozen netlist lacks
-    registers = sorted(name for name, (master, _) in patched.items()
-                       if is_register(master) and name not in frozen)
-    if not registers:
-        sys.exit("new_cells: FAIL, the patched netlist has no new register")
-    print(f"new_cells: {len(registers)} new registers")
-
-    # Walk the logic in front of each new register
-    new = set(registers)
-    stack = [patched[name][1].get("D") for name in registers]
-    while stack:
-        net = stack.pop()
-        if net is None or net not in driver:
-            continue
-        source, _ = driver[net]
-        master, pins = patched[source]
-        if source in new or is_register(master) or source.startswith("u_pad_"):
-            continue
-        new.add(source)
-        stack.extend(net_in for pin, net_in in pins.items() if pin not in OUTPUTS)
-    logic = sorted(new - set(registers))
-    print(f"new_cells: {len(logic)} logic cells in front of them")
-
-    # Hold the cone to the new RTL: every logic cell must feed only new cells
-    for name in logic:
-        for pin, net in patched[name][1].items():
-            if pin in OUTPUTS:
-                foreign = [load for load, _ in loads.get(net, []) if load not in new]
-                if foreign and not any(load in new for load, _ in loads.get(net, [])):
-                    sys.exit(f"new_cells: FAIL, {name} drives only old cells ({foreign[:3]})")
-
-    # List the nets that the new cells read from old drivers
-    inputs = {}
-    for name in sorted(new):
-        for pin, net in patched[name][1].items():
-            if pin in OUTPUTS or net in ("1'b0", "1'b1"):
-                continue
-            source = driver.get(net)
-            if source is None or source[0] not in new:
-                inputs[net] = source
-    for net, source in sorted(inputs.items()):
-        if source is None:
-            sys.exit(f"new_cells: FAIL, net {net} of the new cells has no driver")
-        print(f"new_cells: input {net} from {source[0]}/{source[1]}")
-
-    # Rename cells and nets that the frozen netlist already uses for something else
-    frozen_nets = {net for _, pins in frozen.values() for net in pins.values()}
-
-    def fresh(name, taken):
-        if name not in taken:
-            return name
-        head, _, base = name.rpartition("/")
-        return f"{head}/eco1{base}" if head else f"eco1{base}"
-
-    cell_names = {name: fresh(name, frozen) for name in new}
-    net_names = {}
-    for name in new:
-        for pin, net in patched[name][1].items():
-            if pin in OUTPUTS:
-                net_names[net] = fresh(net, frozen_nets)
-    renamed = [name for name in new if cell_names[name] != name]
-    print(f"new_cells: {len(renamed)} cells and "
-          f"{sum(1 for net, fresh_name in net_names.items() if net != fresh_name)} nets renamed")
-
-    # Write the cells, their connections and the old drivers
-    with open(args.out, "w") as out:
-        out.write(f"# Generated by eco/new_cells.py from {args.patched} and {args.frozen}\n")
-        out.write("set eco_cells {\n")
-        for name in registers + logic:
-            master, pins = patched[name]
-            pairs = " ".join(f"{pin} {{{net_names.get(net, net)}}}" for pin, net in sorted(pins.items()))
-            out.write(f"  {{{{{cell_names[name]}}} {master} {{{pairs}}}}}\n")
-        out.write("}\n")
-        out.write("set eco_inputs {\n")
-        for net, (source, pin) in sorted(inputs.items()):
-            out.write(f"  {{{net}}} {{{{{source}}} {pin}}}\n")
-        out.write("}\n")
-    print(f"new_cells: {len(registers) + len(logic)} cells written to {args.out}")
-
-
-if __name__ == "__main__":
-    main()
