@@ -2,6 +2,13 @@
 Release notes
 =============
 
+Each version below names files as its own commit holds them. You rebuild a
+version from that commit with ``make signoff``: version 1.2 from commit
+38fd716, as its closing run did. Since version 1.2 the fault filter is part of
+the sources, and the ECO's patches, design file and layout stage, its two
+sign-off configurations and the fill checks against 1.1 are gone from the
+branch that leads to version 2.0.
+
 Version 1.2
 ===========
 

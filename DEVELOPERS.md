@@ -15,7 +15,6 @@ This page holds the team's house rules. Read it before your first change.
 | `scripts/` | The project's own checks, those that sign-off does not make |
 | `signoff/` | Sign-off configuration, the locked limits and the list of open items |
 | `doc/` | Specification, interface description, integration notes, pad list, floorplan note and design review record, in reStructuredText |
-| `eco/` | The ECO of release 1.1: patches to a copy of the frozen sources, its design file, the layout stage on the routed 1.0 database and its make include |
 | `runs/` | The table of layout runs and a record of each run that decided something |
 | `tools/` | Everything that names the team's synthesis, layout, simulation and equivalence tools |
 
@@ -64,17 +63,13 @@ Change `tools/` in commits of its own.
   abstract or typical-only model as estimates. Never make up an author,
   date, review, result or experiment.
 
-## Changes to a frozen release
+## Releases
 
-Release 1.0 is frozen: its RTL, model, bench, cases, constraints and flow
-scripts stay as they are, so that `make` rebuilds its layout exactly. A
-later change is an ECO. Its RTL, model, case, test and document changes are
-patches in `eco/`, in name order, which `make eco-source` applies to a copy
-under `build/eco/src`. Change a patch by editing that copy and writing the
-patch again with `diff -ruN` against the copy before it, and give each
-patch a description at its top that says why each 1.0 test changed. The
-layout change is a script on the routed 1.0 database (`eco/layout.tcl`),
-and the ECO has its own sign-off configuration with a `[frozen]` table.
+A release is rebuilt from its commit with `make signoff`, so every file it
+needs stays in that commit. Release 1.2, the last one made as an ECO on a
+routed layout, is rebuilt from commit 38fd716. A change for the next
+release goes into the sources themselves, and the layout is built again from
+them. Keep the pinout and the outline unless the specification changes.
 
 ## Run records
 

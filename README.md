@@ -23,19 +23,26 @@ Release 1.2 is the current release. It changes the fill of the GDS of
 both layouts and nothing else: the poly fill now lies on the Activ fill's
 raster and meets it only as the kit's fill rules allow, where 1.1's broke
 the kit's extra rule GFil.j 13,375 times (`runs/19-fill-extra-rules.rst`).
-The routed databases, which hold no fill, are those of 1.1 to the md5 sum.
+Release 1.1 added a glitch filter on `fault_n` (the fault filter section of
+the specification), so that the short pulses that switching couples onto the
+fault line no longer turn the PWM pads low. It went in as an ECO on the
+routed layout of release 1.0. The release notes give what each release
+holds, its verdict and its known misses. The release run of 1.2
+(`runs/19-closing-signoff.rst`) ended `SIGNOFF FAIL pwmc_eco1 (not signed off): 29 passed; failed: mutants, routing`:
+at a release the two open items below fail.
 
-Release 1.1 adds a glitch filter on `fault_n`
-(the fault filter section of the specification), so that the short pulses
-that switching couples onto the fault line no longer turn the PWM pads low.
-The filter went in as an ECO on the routed layout of release 1.0: the 1.0
-sources are unchanged and `make` still rebuilds the 1.0 layout exactly, the
-RTL, model, case and test changes are patches in `eco/`, and a scripted
-stage adds the filter's cells to the routed 1.0 database. The release notes
-give what each release holds, its verdict and its known misses. The release
-run of 1.2 (`signoff run signoff/pwmc_eco1.toml --release`,
-`runs/19-closing-signoff.rst`) ended `SIGNOFF FAIL pwmc_eco1 (not signed off): 29 passed; failed: mutants, routing`: at a release the two open items
-below fail.
+You rebuild release 1.2 from a checkout of commit 38fd716 with `make
+signoff NUM_CORES=8`, as its closing run did (run 19, 233 minutes on eight
+threads). That one command builds the 1.0 layout, applies the ECO, and
+signs off both.
+
+Release 2.0 is under way on this branch. The fault filter is now part of the
+sources (RTL, model, cases, bench and documents), so `make` lays out the
+filter with the rest of the chip instead of adding it to the 1.0 layout,
+and 2.0 recovers power at its causes with every target kept. Until its
+closing run, the targets table below gives release 1.2's figures, and
+"Work on 2.0" names the run and commit of each figure measured on this
+branch.
 
 ## Targets and results
 
@@ -45,7 +52,7 @@ no build folder. It rebuilt the 1.0 layout to GDS (its final DEF and
 database are identical to runs 17 and 18), applied the ECO (its DEF and
 database identical to run 18's), and ran the whole sign-off of both
 configurations (`signoff/pwmc.toml` for 1.0, `signoff/pwmc_eco1.toml` for
-the ECO) with the locked limits compared, in both modes at all three
+the ECO, both files of that commit) with the locked limits compared, in both modes at all three
 corners, the project's own checks on both layouts, and the kit's extra DRC
 rules on both GDS files. Every sign-off figure equals run 18's, since only
 the fill changed. The ECO's sign-off ended
@@ -72,7 +79,7 @@ SIGNOFF PASS.
 | Signal routing on Metal1 to Metal5 | Metal5 at most | every wire on Metal1 to Metal5 (`scripts/routing_layers.py`) | met, sign-off item open (tool) |
 | Static IR drop per rail | <= 3% | 0.385% on VDD, 0.443% on VSS, with the supply pads as sources | met |
 | Grid within DC current limits | every element | every element of sign-off's grid model within its limit, worst 18.7% (a TopMetal2 pad pin), by `scripts/current_density.py` | met |
-| GDS with seal ring and fill, DRC and LVS | clean | DRC (3 of 3), density rules and LVS (24 of 24) pass on both layouts; the kit's extra rules on both final GDS files: no marker (`signoff/pwmc_extra.toml`, `signoff/pwmc_eco1_extra.toml`) | met |
+| GDS with seal ring and fill, DRC and LVS | clean | DRC (3 of 3), density rules and LVS (24 of 24) pass on both layouts; the kit's extra rules on both final GDS files: no marker (`signoff/pwmc_extra.toml` and `signoff/pwmc_eco1_extra.toml` of commit 38fd716) | met |
 | Power in the workload's steady window | reported | 71.47 mW at the typical corner | reported |
 | Throughput at 192 kHz | 32 edges per carrier | 32 (RTL bench) | met |
 | Fixed latency, spread over restarts | <= 1 cycle | 0.305 at 192 kHz, 0.445 at 48 and 96 kHz (RTL bench) | met |
@@ -82,7 +89,7 @@ SIGNOFF PASS.
 | Coverage | 90% lines and branches | 100% and 100% | met |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30, 16 of 20; the five survivors proved to change no output (`scripts/survivors/`) | open |
 | Gate-level simulation | every run, every start | every run passes on the synthesized and the final netlist, from three random starts and all ones | met |
-| ECO on the 1.0 layout | 1.0 cells stay | 32 cells added (at most 42), 0 moved, 0 resized, 70 nets rerouted (at most 88), ports, pins, pin order, outline and placement of 1.0 kept (`frozen`) | met |
+| ECO on the 1.0 layout (1.2 only) | 1.0 cells stay | 32 cells added (at most 42), 0 moved, 0 resized, 70 nets rerouted (at most 88), ports, pins, pin order, outline and placement of 1.0 kept (`frozen`) | met |
 
 The specification's first estimate was about 31,000 cells. The planned
 size is about 37,300 cells with three filter lanes, the count that fixed
@@ -99,6 +106,12 @@ and hold are no thinner than 1.0's (+0.557 and +0.077 ns). The clock slew
 is 2.8 ps above 1.0's 55.3 ps: the filter's flops hang on the two 1.0
 clock leaves nearest them, whose extra load raised their pins' slew, the
 filter's own state flop being the worst at 58.1 ps (limit 150 ps).
+
+## Work on 2.0
+
+| Step | Run, commit | Result |
+|---|---|---|
+| Fault filter rolled into the sources | commit 585957e | sign-off's lock, design and bench checks pass; the bench equals the one that release 1.1 ran on its patched copy |
 
 ## What is closed and what is open
 
@@ -152,9 +165,9 @@ The chip is one flat level with no hardened partition, so sign-off's own
 timing of the whole layout is its flat timing, and the project has no
 separate flat-timing script.
 
-The RTL is frozen at commit 942f691, with the outline it fixes (core
-1,606.08 x 1,606.50 um, die 2,326.08 x 2,332.26 um), as the specification
-states. Release 1.1 changes it only through the patches in `eco/`.
+The outline was fixed at RTL freeze (commit 942f691): core 1,606.08 x
+1,606.50 um, die 2,326.08 x 2,332.26 um, as the specification states.
+Release 2.0 keeps it and the pinout.
 
 ## Layout of the repository
 
@@ -169,7 +182,6 @@ states. Release 1.1 changes it only through the patches in `eco/`.
 | `scripts/` | The project's own checks that sign-off does not make |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface description, integration notes, pad list, floorplan note, design review record, release notes |
-| `eco/` | The fault filter ECO of release 1.1: patches to a copy of the frozen sources, its design file, the layout stage on the routed 1.0 database |
 | `runs/` | Table and records of the layout runs |
 | `tools/` | Everything that names the team's synthesis, layout, simulation and equivalence tools |
 
@@ -187,18 +199,14 @@ with `tool:`, and `scripts/routing_layers.py` stands in.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks on the RTL, the ECO's lock, design and bench checks on its patched copy, the vectors of both held to their generators, synthesis, placement through global placement with the flow's checks, the floorplan check, equivalence of the placed netlist and sign-off's early constraint checks |
+| `make ci` | The test command: sign-off's function checks on the RTL, the vectors held to their generator, synthesis, placement through global placement with the flow's checks, the floorplan check, equivalence of the placed netlist and sign-off's early constraint checks |
 | `make unit` | The four unit benches |
-| `make synth`, `make place` | Synthesis and placement |
-| `make signoff` | Everything from a clean checkout to GDS for 1.0 and for the ECO of 1.1, the hand-off views of both, then the whole sign-off of both with `--record`, the kit's extra DRC rules on both GDS files (in the background), the project's own checks with their self-tests, the survivor proofs, the ECO netlist's equivalence, the patched unit benches, the databases against their md5 sums, the density reports and the fill XOR |
-| `make eco-source`, `make eco-layout`, `make eco-final` | The patched copy of 1.1's sources, the ECO stage on the routed 1.0 database, and its final DEF, database and GDS in `build/eco/` |
-| `make eco-function`, `make eco-unit` | Sign-off's function checks and the unit benches on the patched copy |
-| `make survivor-proofs`, `make eco-survivor-proofs` | The proofs of the mutant survivors, after sign-off's mutant check of 1.0 or 1.1 |
-| `make extra-rules` | The kit's extra DRC rules on the final GDS of 1.0 and of the ECO (`signoff/pwmc_extra.toml`, `signoff/pwmc_eco1_extra.toml`, four decks at a time, about three hours); `make signoff` starts each in the background once its GDS exists and waits for both at its end |
-| `make fill-reports` | Density of every filled layer of both final GDS files (whole die, lowest and highest 800 um window, against the kit's bounds) |
-| `make fill-xor-start fill-xor-wait` | The XOR of each final GDS against the GDS that release 1.1's fill script builds from the same layout, in the background; the wait fails at once if nothing was started |
-| `make layout-unchanged` | The final DEF and database of 1.0 and of the ECO against their md5 sums in `flow/layout.md5` |
-| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists, constraints and scan chain list in `build/views/`, each read back (`views-check`); `make signoff` writes 1.1's in `build/eco/views/` |
+| `make synth`, `make place`, `make final` | Synthesis, placement, and the routed, sealed and filled layout in `build/flow/` |
+| `make signoff` | Everything from a clean checkout to GDS, the hand-off views, the whole sign-off with `--record`, the kit's extra DRC rules (in the background), the project's own checks with their self-tests, the density report, the final netlist's equivalence, the unit benches and the survivor proofs |
+| `make survivor-proofs` | The proofs of the mutant survivors, after sign-off's mutant check |
+| `make extra-rules` | The kit's extra DRC rules on the final GDS (`signoff/pwmc_extra.toml`, four decks at a time, about three hours); `make signoff` starts them in the background once the GDS exists and waits for them at its end |
+| `make fill-reports` | Density of every filled layer of the final GDS (whole die, lowest and highest 800 um window, against the kit's bounds) |
+| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists, constraints and scan chain list in `build/views/`, each read back (`views-check`) |
 | `make views-signoff`, `make views-selftest` | The views against a sign-off run of the same layout, and each read-back on a bad input |
 | `make doc-pads` | The pad list, `doc/pads.rst`, from the final DEF, checked against the pinout |
 | `make doc-picture` | The small picture of the routed chip above, `doc/layout.png`, from the final DEF |
