@@ -6,9 +6,8 @@ import math
 import random
 import struct
 import sys
+from fractions import Fraction
 from pathlib import Path
-
-import numpy as np
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
@@ -179,13 +178,67 @@ class CaseFile:
         return len(words)
 
 
-def carrier_line(cycles, origin):
-    """Level and slope of the carrier's straight piece at each cycle, and the count within the period."""
-    count = (cycles - origin) % CARRIER
-    rising = count < HALF
-    slope = np.where(rising, 1.0 / 96.0, -1.0 / 96.0)
-    level = np.where(rising, -1.0 - (cycles - count) / 96.0, 1.0 + (cycles - count + HALF) / 96.0)
-    return count, level, slope
+def carrier_line(cycle, origin):
+    """Count within the period, and level and slope of the carrier's straight piece, at one cycle."""
+    count = (cycle - origin) % CARRIER
+    if count < HALF:
+        return count, -1.0 - (cycle - count) / 96.0, 1.0 / 96.0
+    return count, 1.0 + (cycle - count + HALF) / 96.0, -1.0 / 96.0
+
+
+# Sine and cosine in plain floating point, so that no libm variant changes a fitted delay.
+# pi/2 is split into two parts of 33 significant bits and a rest, so that their products
+# with a quadrant count below 2**20 are exact (Cody and Waite's reduction).
+HALF_PI = Fraction("1.57079632679489661923132169163975144209858469968755291")
+HALF_PI_HIGH = math.floor(HALF_PI * 2**32) / 2**32
+HALF_PI_MIDDLE = math.floor((HALF_PI - Fraction(HALF_PI_HIGH)) * 2**65) / 2**65
+HALF_PI_LOW = float(HALF_PI - Fraction(HALF_PI_HIGH) - Fraction(HALF_PI_MIDDLE))
+SINE_TERMS = [(-1) ** n / math.factorial(2 * n + 1) for n in range(1, 10)]
+COSINE_TERMS = [(-1) ** n / math.factorial(2 * n) for n in range(1, 10)]
+
+
+def polynomial(terms, square):
+    """1 + terms[0] * square + terms[1] * square**2 + ..., by Horner's rule."""
+    total = 0.0
+    for term in reversed(terms):
+        total = (total + term) * square
+    return 1.0 + total
+
+
+def sin_cos(angle):
+    """Sine and cosine of an angle, by reduction to a quadrant and Taylor series."""
+    quadrant = round(angle / (math.pi / 2))
+    if abs(quadrant) >= 1 << 20:
+        raise ValueError(f"angle {angle} is too large for the reduction")
+    reduced = ((angle - quadrant * HALF_PI_HIGH) - quadrant * HALF_PI_MIDDLE) - quadrant * HALF_PI_LOW
+    square = reduced * reduced
+    sine = reduced * polynomial(SINE_TERMS, square)
+    cosine = polynomial(COSINE_TERMS, square)
+    return [(sine, cosine), (cosine, -sine), (-sine, -cosine), (-cosine, sine)][quadrant % 4]
+
+
+def dot(first, second, members):
+    """Correctly rounded sum of first[i] * second[i] over the indices in members."""
+    return math.fsum(first[i] * second[i] for i in members)
+
+
+def solve(matrix, vector):
+    """Solution of a small linear system, by Gaussian elimination with partial pivoting."""
+    size = len(vector)
+    rows = [list(row) + [value] for row, value in zip(matrix, vector)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda r: abs(rows[r][column]))
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for r in range(column + 1, size):
+            factor = rows[r][column] / rows[column][column]
+            for k in range(column, size + 1):
+                rows[r][k] -= factor * rows[column][k]
+
+    solution = [0.0] * size
+    for r in reversed(range(size)):
+        known = math.fsum(rows[r][k] * solution[k] for k in range(r + 1, size))
+        solution[r] = (rows[r][size] - known) / rows[r][r]
+    return solution
 
 
 def fit_latency(edges, origin, sines, guess, iterations=8):
@@ -193,45 +246,68 @@ def fit_latency(edges, origin, sines, guess, iterations=8):
 
     edges is a list of (cycle, pad). Returns (delay, offset, rms residual, edges used).
     """
-    cycles = np.array([cycle for cycle, pad in edges], dtype=np.int64)
-    pads = np.array([pad for cycle, pad in edges], dtype=np.int64)
-    channel = pads % 8
-    sign = np.where(pads < 8, 1.0, -1.0)
-    count, level, slope = carrier_line(cycles, origin)
-    keep = np.array([c in sines for c in channel]) & (count >= 4) & ~((count > HALF - 4) & (count < HALF + 4)) & (count <= CARRIER - 4)
-    cycles, channel, sign, level, slope = cycles[keep], channel[keep], sign[keep], level[keep], slope[keep]
-    amplitude = np.array([sines.get(c, (0, 0, 0))[0] for c in channel])
-    omega = np.array([sines.get(c, (0, 0, 0))[1] for c in channel])
-    phase = np.array([sines.get(c, (0, 0, 0))[2] for c in channel])
-    delay, offset, gain = float(guess), 0.0, np.ones(8)
-    squares, used = 0.0, len(cycles)
+    # The fitted delay goes into the case words, so the fit uses plain floats, its own sine
+    # and cosine, correctly rounded sums and a fixed-order solve. numpy's SIMD, BLAS and
+    # LAPACK, and libm's variants, differ in the last bits from one build or processor to
+    # the next.
+    points = []
+    for cycle, pad in edges:
+        channel = pad % 8
+        count, level, slope = carrier_line(cycle, origin)
+        if channel in sines and 4 <= count <= CARRIER - 4 and not HALF - 4 < count < HALF + 4:
+            sign = 1.0 if pad < 8 else -1.0
+            points.append((cycle, channel, sign, level, slope) + tuple(sines[channel]))
+    used = len(points)
     if used < 64:
         return None
+
+    everyone = range(used)
+    members = [[i for i, point in enumerate(points) if point[1] == channel] for channel in range(8)]
+    delay, offset, gain = float(guess), 0.0, [1.0] * 8
+    squares = 0.0
     for _ in range(iterations):
-        g = gain[channel]
-        at = cycles.astype(float)
-        for _ in range(6):
-            angle = omega * (at - delay) + phase
-            value = sign * g * amplitude * np.sin(angle) - (level + slope * (at - offset))
-            derivative = sign * g * amplitude * omega * np.cos(angle) - slope
-            at = at - value / derivative
-        angle = omega * (at - delay) + phase
-        derivative = sign * g * amplitude * omega * np.cos(angle) - slope
-        residual = cycles - at
-        jacobian = np.zeros((used, 10))
-        jacobian[:, 0] = sign * g * amplitude * omega * np.cos(angle) / derivative
-        jacobian[:, 1] = -slope / derivative
-        jacobian[np.arange(used), 2 + channel] = -sign * amplitude * np.sin(angle) / derivative
-        matrix = jacobian.T @ jacobian
-        vector = jacobian.T @ residual
-        for c in range(8):
-            if matrix[2 + c, 2 + c] == 0.0:
-                matrix[2 + c, 2 + c] = 1.0
-        step = np.linalg.solve(matrix, vector)
+        # Find where each edge crosses the carrier by Newton's method, and its derivatives
+        by_delay, by_offset, by_gain, residual = [], [], [], []
+        for cycle, channel, sign, level, slope, amplitude, omega, phase in points:
+            g = gain[channel]
+            at = float(cycle)
+            for _ in range(6):
+                sine, cosine = sin_cos(omega * (at - delay) + phase)
+                value = sign * g * amplitude * sine - (level + slope * (at - offset))
+                derivative = sign * g * amplitude * omega * cosine - slope
+                at = at - value / derivative
+            sine, cosine = sin_cos(omega * (at - delay) + phase)
+            swing = sign * g * amplitude * omega * cosine
+            derivative = swing - slope
+            by_delay.append(swing / derivative)
+            by_offset.append(-slope / derivative)
+            by_gain.append(-sign * amplitude * sine / derivative)
+            residual.append(cycle - at)
+
+        # Form the normal equations over delay, offset and the eight gains
+        matrix = [[0.0] * 10 for _ in range(10)]
+        vector = [0.0] * 10
+        matrix[0][0] = dot(by_delay, by_delay, everyone)
+        matrix[0][1] = matrix[1][0] = dot(by_delay, by_offset, everyone)
+        matrix[1][1] = dot(by_offset, by_offset, everyone)
+        vector[0] = dot(by_delay, residual, everyone)
+        vector[1] = dot(by_offset, residual, everyone)
+        for channel in range(8):
+            k = 2 + channel
+            matrix[0][k] = matrix[k][0] = dot(by_delay, by_gain, members[channel])
+            matrix[1][k] = matrix[k][1] = dot(by_offset, by_gain, members[channel])
+            matrix[k][k] = dot(by_gain, by_gain, members[channel])
+            vector[k] = dot(by_gain, residual, members[channel])
+
+            # Keep the gain of a channel without edges where it is
+            if matrix[k][k] == 0.0:
+                matrix[k][k] = 1.0
+
+        step = solve(matrix, vector)
         delay += step[0]
         offset += step[1]
-        gain += step[2:]
-        squares = float(residual @ residual)
+        gain = [value + change for value, change in zip(gain, step[2:])]
+        squares = dot(residual, residual, everyone)
     return delay, offset, math.sqrt(squares / used), used
 
 
@@ -490,9 +566,9 @@ class Run:
 def coarse_delay(edges, origin, sines, low, high, step=512.0):
     """Delay that best explains the edges, by a search over a grid and a fit from the best point."""
     best = None
-    for guess in np.arange(low, high, step):
-        fitted = fit_latency(edges, origin, sines, guess, iterations=6)
-        if fitted is not None and np.isfinite(fitted[2]) and (best is None or fitted[2] < best[2]):
+    for n in range(math.ceil((high - low) / step)):
+        fitted = fit_latency(edges, origin, sines, low + n * step, iterations=6)
+        if fitted is not None and math.isfinite(fitted[2]) and (best is None or fitted[2] < best[2]):
             best = fitted
     return best[0]
 

@@ -151,13 +151,7 @@ short fault pulse in the first nine cycles after a core reset sets FAULT
 (the pads are low then anyway); the bench drives pins clear of clock edges,
 so the 7 and 8 period cases where sampling decides are argued, not
 simulated; four of the ECO's scan links run 130 to 510 um, since the chains
-must stay balanced; the clock slew figure above. The expected vectors hold
-the model's latency windows as doubles, and their last bits follow the
-numerical library's version: under the distribution's Python (numpy 2.2.4)
-instead of the machine's (numpy 2.4.6), six words of two vector files came
-out one bit apart and `make ci` failed its check that the vectors are
-current (`runs/20-rebuild-review.rst`); the generator is not pinned to an
-interpreter. The fall of the grid's
+must stay balanced; the clock slew figure above. The fall of the grid's
 worst current density from 54.2% (run 16) to 18.7% is now traced to the
 clock tree's spread (`runs/17-current-density.rst`).
 
