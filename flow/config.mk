@@ -52,8 +52,12 @@ export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdf
 
 # Floorplan
 # The stock step needs one way to size the core. The outline script replaces its
-# result with a core sized from the synthesized area, flops at their scan size.
+# result with the core fixed at RTL freeze, 3,346 sites by 425 rows (1,606.08 x
+# 1,606.50 um), which held the synthesized area with flops at their scan size at 52%.
+# The floorplan check holds the utilization within a point of that.
 export CORE_UTILIZATION = 52
+export CORE_SITES = 3346
+export CORE_ROWS = 425
 export CORE_ASPECT_RATIO = 1
 export SEAL_RING_AND_BOND_PAD = 140
 export IO_LENGTH = 180

@@ -32,11 +32,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a square core
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
+# Take the core fixed at RTL freeze
+# The outline is the specification's, so a later netlist does not resize it.
+set core_width [expr {$::env(CORE_SITES) * $site_width}]
+set core_height [expr {$::env(CORE_ROWS) * $row_height}]
 
 # Add the pad ring margins
 set margin [expr {$::env(SEAL_RING_AND_BOND_PAD) + $::env(IO_LENGTH) + $::env(CORE_RING_SPACE)}]
