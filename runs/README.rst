@@ -463,3 +463,23 @@ buffers and repairs.
      - not run
      - 2.580
      - 20-rebuild-review.rst
+   * - 21a fault filter in the sources, 1.2 flow
+     - 585957e
+     - GDS; whole sign-off
+     - +0.630
+     - 0
+     - +0.053
+     - n/a
+     - 0
+     - 2.589
+     - 21-rollin-baseline.rst
+   * - 21b outline fixed at RTL freeze (power baseline)
+     - d729fd5
+     - GDS; whole sign-off
+     - -0.691
+     - -1.292
+     - +0.079
+     - n/a
+     - 0
+     - 2.580
+     - 21-rollin-baseline.rst
