@@ -82,7 +82,9 @@ proc rise_arrival {pin} {
   sta::redirect_string_begin
   report_arrival -scene slow -digits 4 $pin
   set text [sta::redirect_string_end]
-  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+  # A point that the rising edge reaches only as a falling one, where the tree
+  # inverts between two of its inverters, has no rise arrival and is left out.
+  if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
     return ""
   }
   expr {($early + $late) / 2.0}
