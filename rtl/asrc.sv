@@ -56,6 +56,7 @@ module asrc #(
   asrc_sched #(.LANES(LANES)) u_sched (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .carrier_count        (carrier_count),
     .lane_enable          (lane_enable),
     .slot_start           (slot_start),
@@ -92,14 +93,22 @@ module asrc #(
   logic [6:0] position_phase;
   logic [8:0] position_frac;
   logic [1:0] instant_valid;
+  logic       position_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pwmc_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_sample),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       position_index <= '0;
       position_phase <= '0;
       position_frac  <= '0;
       instant_valid  <= '0;
-    end else if (position_sample) begin
+    end else begin
       position_index                 <= pos_index;
       position_phase                 <= pos_phase;
       position_frac                  <= pos_frac;
@@ -156,6 +165,7 @@ module asrc #(
   bank_xbar #(.LANES(LANES)) u_xbar (
     .clk                     (clk),
     .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
     .coef_request            (coef_request),
     .coef_bank               (coef_bank),
     .coef_address            (coef_address),
@@ -192,6 +202,7 @@ module asrc #(
   hist_bank u_hist0 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request_enable  (history_enable[0]),
     .request_write   (history_write[0]),
     .request_address (history_bank_address[7:0]),
@@ -202,6 +213,7 @@ module asrc #(
   hist_bank u_hist1 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request_enable  (history_enable[1]),
     .request_write   (history_write[1]),
     .request_address (history_bank_address[15:8]),
@@ -212,6 +224,7 @@ module asrc #(
   hist_bank u_hist2 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request_enable  (history_enable[2]),
     .request_write   (history_write[2]),
     .request_address (history_bank_address[23:16]),
@@ -222,6 +235,7 @@ module asrc #(
   hist_bank u_hist3 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request_enable  (history_enable[3]),
     .request_write   (history_write[3]),
     .request_address (history_bank_address[31:24]),
@@ -233,6 +247,7 @@ module asrc #(
   coef_bank u_coef0 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request_enable  (coef_enable[0]),
     .request_write   (coef_write[0]),
     .request_address (coef_bank_address[7:0]),
@@ -243,6 +258,7 @@ module asrc #(
   coef_bank u_coef1 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request_enable  (coef_enable[1]),
     .request_write   (coef_write[1]),
     .request_address (coef_bank_address[15:8]),
@@ -253,6 +269,7 @@ module asrc #(
   coef_bank u_coef2 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request_enable  (coef_enable[2]),
     .request_write   (coef_write[2]),
     .request_address (coef_bank_address[23:16]),
@@ -263,6 +280,7 @@ module asrc #(
   coef_bank u_coef3 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request_enable  (coef_enable[3]),
     .request_write   (coef_write[3]),
     .request_address (coef_bank_address[31:24]),
@@ -284,15 +302,29 @@ module asrc #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fir_valid   <= 1'b0;
+      fir_valid <= 1'b0;
+    end else begin
+      fir_valid <= output_strobe & instant_valid[output_parity];
+    end
+  end
+
+  // Load the channel and value on strobes only
+  logic output_clk;
+
+  pwmc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fir_channel <= '0;
       fir_value   <= '0;
     end else begin
-      fir_valid <= output_strobe & instant_valid[output_parity];
-      if (output_strobe) begin
-        fir_channel <= output_channel;
-        fir_value   <= selected_result;
-      end
+      fir_channel <= output_channel;
+      fir_value   <= selected_result;
     end
   end
 

@@ -5,6 +5,7 @@ module asrc_sched #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [8:0]           carrier_count,
 
   // Lanes
@@ -203,10 +204,8 @@ module asrc_sched #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_pending       <= '0;
-      sample_write         <= '0;
-      sample_write_odd     <= '0;
-      sample_write_address <= '0;
+      sample_pending <= '0;
+      sample_write   <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (frame_event) begin
@@ -215,8 +214,28 @@ module asrc_sched #(
           sample_pending[2*b + 32'(write_odd[b])] <= 1'b0;
         end
         sample_write[b] <= write_now[b];
+      end
+    end
+  end
+
+  // Hold each write's channel and address, clocked only when a bank writes
+  logic write_clk;
+
+  pwmc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (|write_now),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_write_odd     <= '0;
+      sample_write_address <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
         if (write_now[b]) begin
-          sample_write_odd[b]           <= write_odd[b];
+          sample_write_odd[b]            <= write_odd[b];
           sample_write_address[8*b +: 8] <= {write_odd[b], write_index};
         end
       end
@@ -270,20 +289,38 @@ module asrc_sched #(
     if (!rst_n) begin
       port_ready    <= 1'b0;
       write_pending <= 1'b0;
-      write_word    <= '0;
-      port_data     <= '0;
       read_pending  <= 1'b0;
       read_waiting  <= 1'b0;
-      read_word     <= '0;
       port_request  <= 1'b0;
       port_write    <= 1'b0;
-      port_bank     <= '0;
-      port_address  <= '0;
     end else begin
       port_ready    <= !(write_pending_next | read_pending_next | read_waiting_next);
       write_pending <= write_pending_next;
       read_pending  <= read_pending_next;
       read_waiting  <= read_waiting_next;
+      port_request  <= issue_write | issue_read;
+      port_write    <= issue_write;
+    end
+  end
+
+  // Hold the words and the bank address, clocked only when a request is taken or issued
+  logic port_clk;
+
+  pwmc_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (write_accept | read_accept | issue_write | issue_read),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word   <= '0;
+      port_data    <= '0;
+      read_word    <= '0;
+      port_bank    <= '0;
+      port_address <= '0;
+    end else begin
       if (write_accept) begin
         write_word <= coef_wr_word;
         port_data  <= coef_wr_data;
@@ -291,8 +328,6 @@ module asrc_sched #(
       if (read_accept) begin
         read_word <= coef_rd_word;
       end
-      port_request <= issue_write | issue_read;
-      port_write   <= issue_write;
       if (issue_write) begin
         port_bank    <= word_bank(write_word);
         port_address <= word_address(write_word);

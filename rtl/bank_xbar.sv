@@ -5,6 +5,7 @@ module bank_xbar #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Lane requests
   input  logic [LANES-1:0]      coef_request,
@@ -132,22 +133,54 @@ module bank_xbar #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_history_data <= '0;
-      lane_coef_data    <= '0;
       readback_done     <= 1'b0;
-      readback_data     <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (history_return_valid[2][lane]) begin
           lane_history_data[24*lane +: 24] <= history_bank_data[24*history_return_bank[2][2*lane +: 2] +: 24];
         end
+      end
+      readback_done <= readback_valid[2];
+    end
+  end
+
+  // Load the coefficient words in cycles with a return only
+  logic coef_return_clk;
+
+  pwmc_clock_gate u_coef_return_gate (
+    .clk         (clk),
+    .enable      (|coef_return_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (coef_return_clk)
+  );
+
+  always_ff @(posedge coef_return_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_coef_data <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
         if (coef_return_valid[2][lane]) begin
           lane_coef_data[64*lane +: 64] <= coef_bank_data[64*coef_return_bank[2][2*lane +: 2] +: 64];
         end
       end
-      readback_done <= readback_valid[2];
-      if (readback_valid[2]) begin
-        readback_data <= coef_bank_data[64*readback_bank[2] +: 64];
-      end
+    end
+  end
+
+  // Load the readback word on its return only
+  logic readback_clk;
+
+  pwmc_clock_gate u_readback_gate (
+    .clk         (clk),
+    .enable      (readback_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readback_data <= '0;
+    end else begin
+      readback_data <= coef_bank_data[64*readback_bank[2] +: 64];
     end
   end
 

@@ -3,6 +3,7 @@
 module coef_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        request_enable,
   input  logic        request_write,
   input  logic [7:0]  request_address,
@@ -22,18 +23,46 @@ module coef_bank (
       memory_enable <= 1'b0;
       write_enable  <= 1'b0;
       read_enable   <= 1'b0;
-      address       <= '0;
-      write_data    <= '0;
     end else begin
       memory_enable <= request_enable;
       write_enable  <= request_enable & request_write;
       read_enable   <= request_enable & ~request_write;
-      if (request_enable) begin
-        address <= request_address;
-      end
-      if (request_enable & request_write) begin
-        write_data <= request_data;
-      end
+    end
+  end
+
+  // Load the address on requests only
+  logic address_clk;
+
+  pwmc_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+    end else begin
+      address <= request_address;
+    end
+  end
+
+  // Load the write data on writes only
+  logic write_clk;
+
+  pwmc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (request_enable & request_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= request_data;
     end
   end
 
@@ -61,7 +90,28 @@ module coef_bank (
   );
 
   // Data register, straight from the macro pins
+  // The macro output changes only after a read, as no write-through is issued, so the register
+  // loads in the cycle after one. The flag resets high, so the first cycle after a reset takes
+  // the output that the macro kept through it.
+  logic read_returned;
+  logic read_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_returned <= 1'b1;
+    end else begin
+      read_returned <= read_enable;
+    end
+  end
+
+  pwmc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_returned),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

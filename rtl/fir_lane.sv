@@ -43,14 +43,22 @@ module fir_lane #(
   logic [6:0] slot_index;
   logic [6:0] slot_phase;
   logic [8:0] slot_frac;
+  logic       slot_clk;
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  pwmc_clock_gate u_slot_gate (
+    .clk         (datapath_clk),
+    .enable      (slot_start),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_channel_q <= '0;
       slot_index     <= '0;
       slot_phase     <= '0;
       slot_frac      <= '0;
-    end else if (slot_start) begin
+    end else begin
       slot_channel_q <= slot_channel;
       slot_index     <= position_index;
       slot_phase     <= position_phase;
@@ -222,33 +230,67 @@ module fir_lane #(
     end
   end
 
-  // Word collectors
+  // Word collectors, each clocked only for its own role
   logic [63:0] base_word;
   logic [63:0] partner_word;
   logic [15:0] extra_coef;
   logic        transfer_wrap;
+  logic        base_clk;
+  logic        partner_clk;
+  logic        extra_clk;
 
+  pwmc_clock_gate u_base_gate (
+    .clk         (datapath_clk),
+    .enable      (role_pipe[4] == ROLE_BASE),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  pwmc_clock_gate u_partner_gate (
+    .clk         (datapath_clk),
+    .enable      (role_pipe[4] == ROLE_PARTNER),
+    .test_enable (scan_en),
+    .gated_clk   (partner_clk)
+  );
+
+  pwmc_clock_gate u_extra_gate (
+    .clk         (datapath_clk),
+    .enable      (role_pipe[4] == ROLE_EXTRA),
+    .test_enable (scan_en),
+    .gated_clk   (extra_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_word <= '0;
+    end else begin
+      base_word <= coef_data;
+    end
+  end
+
+  always_ff @(posedge partner_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partner_word <= '0;
+    end else begin
+      partner_word <= coef_data;
+    end
+  end
+
+  // Lower half takes folded tap 4g+4 from slot 0, upper half folded tap 4g-1 from slot 3
+  always_ff @(posedge extra_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      extra_coef <= '0;
+    end else begin
+      extra_coef <= upper_pipe[4] ? coef_data[63:48] : coef_data[15:0];
+    end
+  end
+
+  // Mark a slot at phase 127
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      base_word     <= '0;
-      partner_word  <= '0;
-      extra_coef    <= '0;
       transfer_wrap <= 1'b0;
-    end else begin
-      if (role_pipe[4] == ROLE_BASE) begin
-        base_word <= coef_data;
-      end
-      if (role_pipe[4] == ROLE_PARTNER) begin
-        partner_word <= coef_data;
-      end
-
-      // Lower half takes folded tap 4g+4 from slot 0, upper half folded tap 4g-1 from slot 3
-      if (role_pipe[4] == ROLE_EXTRA) begin
-        extra_coef <= upper_pipe[4] ? coef_data[63:48] : coef_data[15:0];
-      end
-      if (history_first) begin
-        transfer_wrap <= (slot_phase == 7'd127);
-      end
+    end else if (history_first) begin
+      transfer_wrap <= (slot_phase == 7'd127);
     end
   end
 
@@ -330,25 +372,39 @@ module fir_lane #(
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference         <= '0;
-      low_i0             <= '0;
-      frac_product_high  <= '0;
-      frac_product_low   <= '0;
-      low_i1             <= '0;
-      interpolation_frac <= '0;
-      coefficient        <= '0;
+      difference        <= '0;
+      low_i0            <= '0;
+      frac_product_high <= '0;
+      frac_product_low  <= '0;
+      low_i1            <= '0;
+      coefficient       <= '0;
     end else begin
       difference        <= $signed({pair_high[0][15], pair_high[0]}) - $signed({pair_low[0][15], pair_low[0]});
       low_i0            <= pair_low[0];
       frac_product_high <= difference * $signed({1'b0, interpolation_frac[8:4]});
       frac_product_low  <= difference * $signed({1'b0, interpolation_frac[3:0]});
       low_i1            <= low_i0;
-      if (first_pipe[0]) begin
-        interpolation_frac <= slot_frac;
-      end
 
       // The interpolated value lies between its two phases, so it keeps 16 bits
       coefficient <= interpolation_sum[24:9];
+    end
+  end
+
+  // Take the slot's fraction at its first transfer
+  logic interpolation_clk;
+
+  pwmc_clock_gate u_interpolation_gate (
+    .clk         (datapath_clk),
+    .enable      (first_pipe[0]),
+    .test_enable (scan_en),
+    .gated_clk   (interpolation_clk)
+  );
+
+  always_ff @(posedge interpolation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interpolation_frac <= '0;
+    end else begin
+      interpolation_frac <= slot_frac;
     end
   end
 
@@ -384,16 +440,28 @@ module fir_lane #(
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
-      result      <= '0;
     end else begin
       accumulator <= (first_at_accumulator ? 46'sd8192 : accumulator) + 46'(product);
-      if (result_load) begin
-        if (overflow) begin
-          result <= accumulator[45] ? 26'h2000000 : 26'h1ffffff;
-        end else begin
-          result <= accumulator[39:14];
-        end
-      end
+    end
+  end
+
+  // Saturate into the result at the last tap
+  logic result_clk;
+
+  pwmc_clock_gate u_result_gate (
+    .clk         (datapath_clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else if (overflow) begin
+      result <= accumulator[45] ? 26'h2000000 : 26'h1ffffff;
+    end else begin
+      result <= accumulator[39:14];
     end
   end
 

@@ -27,7 +27,7 @@ single-port history bank, so four banks feed at most four lanes at once.
      - Core clock and core reset, active low.
    * - ``scan_en``
      - In
-     - Test enable of the lanes' clock gates.
+     - Test enable of the clock gates.
    * - ``carrier_count``
      - In, 9
      - Carrier count, 0 to 383. The schedule follows it.
@@ -449,8 +449,68 @@ Each lane's datapath registers run on a gated clock (``pwmc_clock_gate``,
 test enable ``scan_en``), enabled from 3 cycles before a slot to 77 cycles
 after its start. With four lanes every lane stops in counts 174 to 220 and
 366 to 28. With three lanes lane 0 stops in the same counts and lanes 1 and
-2 always run. The control registers of the lanes, the crossbar, the banks'
-registers and the schedule run on ``clk``.
+2 always run.
+
+Registers that hold their value in most cycles are clocked only in the
+cycles in which they load, through further gates with the same test enable.
+The gates inside a lane take its datapath clock. A gated register takes
+exactly the values that it would take on ``clk``, in the same cycles. The
+other registers of the lanes, the crossbar, the banks and the schedule run
+on ``clk``.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clock enabled in the cycle
+   * - ``asrc``
+     - ``position_index``, ``position_phase``, ``position_frac``,
+       ``instant_valid``
+     - ``position_sample``
+   * - ``asrc``
+     - ``fir_channel``, ``fir_value``
+     - ``output_strobe``
+   * - ``asrc_sched``
+     - ``sample_write_odd``, ``sample_write_address``
+     - A sample write to any bank
+   * - ``asrc_sched``
+     - ``write_word``, ``port_data``, ``read_word``, ``port_bank``,
+       ``port_address``
+     - A port request taken or issued
+   * - ``bank_xbar``
+     - ``lane_coef_data``
+     - A coefficient word returns to any lane
+   * - ``bank_xbar``
+     - ``readback_data``
+     - The readback word returns
+   * - ``coef_bank``, ``hist_bank``
+     - ``address``
+     - A request
+   * - ``coef_bank``, ``hist_bank``
+     - ``write_data``
+     - A write request
+   * - ``coef_bank``, ``hist_bank``
+     - ``read_data``
+     - After a read (``read_returned``)
+   * - ``fir_lane``
+     - ``slot_channel_q``, ``slot_index``, ``slot_phase``, ``slot_frac``
+     - ``slot_start``
+   * - ``fir_lane``
+     - ``base_word``, ``partner_word``, ``extra_coef``
+     - The collector takes a word of that role
+   * - ``fir_lane``
+     - ``interpolation_frac``
+     - The first transfer of a slot
+   * - ``fir_lane``
+     - ``result``
+     - ``result_load``
+
+The macro output of a bank changes only at the clock edge of a read,
+because the banks never issue a write-through, so ``read_data`` loads in the
+cycle after a read and holds otherwise. Its flag ``read_returned`` resets
+high, so the first cycle after a reset loads the output that the macro kept
+through the reset.
 
 Every register of the converter is reset by ``rst_n``. The banks are not
 reset, so the table and the history survive a core reset. A pending sample
