@@ -3,6 +3,7 @@
 module edge_gen (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic [8:0] carrier_count,
   input  logic [8:0] tick,
   input  logic       write_rise,
@@ -15,11 +16,21 @@ module edge_gen (
   output logic       pad
 );
 
+  // Clock the ticks only in cycles that write or load one
+  logic tick_clk;
+
+  pwmc_clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (write_rise | write_fall | load_rise | load_fall),
+    .test_enable (scan_en),
+    .gated_clk   (tick_clk)
+  );
+
   // Hold the next ticks
   logic [8:0] next_rise;
   logic [8:0] next_fall;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tick_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_rise <= '0;
       next_fall <= '0;
@@ -36,7 +47,7 @@ module edge_gen (
   // Load the current tick
   logic [8:0] active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tick_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
     end else if (load_rise) begin

@@ -172,6 +172,7 @@ module edge_path (
     edge_gen u_edge (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .carrier_count (carrier_count),
       .tick          (tick),
       .write_rise    (rotate & ~slot[4] & (slot[3:0] == STREAM)),

@@ -149,6 +149,7 @@ module pwmc_core #(
   sample_cdc u_sample_cdc (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .rx_rst_n      (rx_rst_n),
     .frame_data    (rx_frame_data),
     .frame_toggle  (rx_frame_toggle),
@@ -170,6 +171,7 @@ module pwmc_core #(
   rate_tracker u_rate_tracker (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .carrier_count (carrier_count),
     .frame_event   (frame_event),
     .rx_in_reset   (rx_in_reset),
@@ -277,6 +279,7 @@ module pwmc_core #(
   reg_file u_reg_file (
     .clk             (clk),
     .rst_n           (pad_rst_clk_n),
+    .scan_en         (scan_en),
     .core_rst_n      (core_rst_n),
     .ring_rst_n      (ring_rst_n),
     .req_toggle      (ring_req_toggle),

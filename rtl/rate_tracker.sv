@@ -3,6 +3,7 @@
 module rate_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [8:0]  carrier_count,
   input  logic        frame_event,
   input  logic        rx_in_reset,
@@ -108,15 +109,31 @@ module rate_tracker (
   // Age since the last frame event
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      age         <= AGE_FULL;
-      event_age   <= 12'd0;
-      write_index <= 7'd127;
+      age <= AGE_FULL;
     end else if (frame_event) begin
-      age         <= 13'd1;
-      event_age   <= age[11:0];
-      write_index <= write_index + 7'd1;
+      age <= 13'd1;
     end else if (age != AGE_FULL) begin
       age <= age + 13'd1;
+    end
+  end
+
+  // Take the period and the index at each frame event
+  logic event_clk;
+
+  pwmc_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (frame_event),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_age   <= 12'd0;
+      write_index <= 7'd127;
+    end else begin
+      event_age   <= age[11:0];
+      write_index <= write_index + 7'd1;
     end
   end
 
@@ -149,13 +166,15 @@ module rate_tracker (
   end
 
   // Job requests
+  logic request_instant;
+
+  assign request_instant = trigger & locked & ~unlock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_pending  <= 1'b0;
       filter_seeded   <= 1'b0;
       instant_pending <= 1'b0;
-      instant_age     <= 13'd0;
-      instant_base    <= 7'd0;
     end else if (unlock) begin
       filter_pending  <= 1'b0;
       instant_pending <= 1'b0;
@@ -166,13 +185,31 @@ module rate_tracker (
       end else if (job == JOB_IDLE && !instant_pending) begin
         filter_pending <= 1'b0;
       end
-      if (trigger && locked) begin
+      if (request_instant) begin
         instant_pending <= 1'b1;
-        instant_age     <= age;
-        instant_base    <= write_index + 7'd96;
       end else if (job == JOB_IDLE) begin
         instant_pending <= 1'b0;
       end
+    end
+  end
+
+  // Take the age and base of a requested instant
+  logic instant_clk;
+
+  pwmc_clock_gate u_instant_gate (
+    .clk         (clk),
+    .enable      (request_instant),
+    .test_enable (scan_en),
+    .gated_clk   (instant_clk)
+  );
+
+  always_ff @(posedge instant_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      instant_age  <= 13'd0;
+      instant_base <= 7'd0;
+    end else begin
+      instant_age  <= age;
+      instant_base <= write_index + 7'd96;
     end
   end
 
@@ -210,8 +247,18 @@ module rate_tracker (
     end
   end
 
+  // Clock the filter state only at a seed and during the filter job
+  logic filter_clk;
+
+  pwmc_clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (seed | (job == JOB_FILTER)),
+    .test_enable (scan_en),
+    .gated_clk   (filter_clk)
+  );
+
   // Period and offset
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       period       <= 28'd0;
       period_carry <= 1'b0;
@@ -220,7 +267,7 @@ module rate_tracker (
     end else if (seed) begin
       period <= {1'b0, age[11:0], 15'd0};
       offset <= 22'd0;
-    end else if (job == JOB_FILTER) begin
+    end else begin
       case (step)
         5'd0: begin
           error <= {2'b00, event_age, 8'd0} - period_coarse;
@@ -242,7 +289,7 @@ module rate_tracker (
   end
 
   // Limits and reciprocal
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       limit_low     <= 13'd0;
       limit_high    <= 13'd0;
@@ -263,8 +310,17 @@ module rate_tracker (
     end
   end
 
-  // Position of the instant
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Position of the instant, clocked only while it is cleared or computed
+  logic position_clk;
+
+  pwmc_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (unlock | trigger | (job == JOB_POSITION)),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       product         <= 22'd0;
       multiplier      <= 22'd0;
@@ -275,7 +331,7 @@ module rate_tracker (
       result_valid    <= 1'b0;
       result_index    <= 7'd0;
       result_fraction <= 16'd0;
-    end else if (job == JOB_POSITION) begin
+    end else begin
       if (step == 5'd0) begin
         product    <= 22'd0;
         multiplier <= {1'b0, instant_age, 8'd0} - offset;
@@ -294,16 +350,32 @@ module rate_tracker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pos_valid <= 1'b0;
+    end else if (window_open) begin
+      pos_valid <= result_valid;
+    end else if (window_close) begin
+      pos_valid <= 1'b0;
+    end
+  end
+
+  // Load the position as the window opens
+  logic window_clk;
+
+  pwmc_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_open),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pos_index <= 7'd0;
       pos_phase <= 7'd0;
       pos_frac  <= 9'd0;
-    end else if (window_open) begin
-      pos_valid <= result_valid;
+    end else begin
       pos_index <= result_index;
       pos_phase <= result_fraction[15:9];
       pos_frac  <= result_fraction[8:0];
-    end else if (window_close) begin
-      pos_valid <= 1'b0;
     end
   end
 

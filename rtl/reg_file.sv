@@ -3,6 +3,7 @@
 module reg_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_rst_n,
   input  logic        ring_rst_n,
   input  logic        req_toggle,
@@ -97,17 +98,26 @@ module reg_file (
     end
   end
 
-  // Captured request
+  // Captured request. The gate enable is the synchronized qualifier take, so
+  // the gated flops load only after the request fields have settled.
   logic        command_write;
   logic [15:0] command_addr;
   logic [15:0] command_data;
+  logic        command_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pwmc_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_write <= 1'b0;
       command_addr  <= 16'd0;
       command_data  <= 16'd0;
-    end else if (take) begin
+    end else begin
       command_write <= req_write;
       command_addr  <= req_addr;
       command_data  <= req_wdata;
@@ -264,12 +274,20 @@ module reg_file (
   // Interrupt
   logic [3:0] irq_flag_enable;
   logic [7:0] irq_clamp_enable;
+  logic       irq_enable_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pwmc_clock_gate u_irq_enable_gate (
+    .clk         (clk),
+    .enable      (write_strobe && hit_irq_enable),
+    .test_enable (scan_en),
+    .gated_clk   (irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_flag_enable  <= 4'd0;
       irq_clamp_enable <= 8'd0;
-    end else if (write_strobe && hit_irq_enable) begin
+    end else begin
       irq_flag_enable  <= command_data[3:0];
       irq_clamp_enable <= command_data[15:8];
     end
@@ -290,7 +308,17 @@ module reg_file (
 
   assign coef_advance = (read_strobe && hit_coef_data && !coef_fetch) || fetch_abort || fetch_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Load the buffer on lane writes and fetched words only
+  logic buffer_clk;
+
+  pwmc_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (coef_write || fetch_done),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_buffer <= 64'd0;
     end else if (coef_write) begin
@@ -301,12 +329,22 @@ module reg_file (
           coef_buffer[16*lane +: 16] <= command_data;
         end
       end
-    end else if (fetch_done) begin
+    end else begin
       coef_buffer <= coef_rd_data;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Step the pointer only while a command runs, a word waits for the port or a fetch ends
+  logic pointer_clk;
+
+  pwmc_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (execute || coef_write_pending || fetch_abort || fetch_done),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_word          <= 10'd0;
       coef_lane          <= 2'd0;
@@ -383,13 +421,14 @@ module reg_file (
     end
   end
 
-  // Sequencer and response
+  // Sequencer
+  logic respond;
+
+  assign respond = (execute && !coef_fetch) || fetch_abort || fetch_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      rsp_toggle <= 1'b0;
-      rsp_rdata  <= 16'd0;
-      rsp_status <= 2'b00;
+      state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
@@ -402,27 +441,46 @@ module reg_file (
           if (coef_fetch) begin
             state <= FETCH;
           end else if (execute) begin
-            state      <= IDLE;
-            rsp_toggle <= !rsp_toggle;
-            rsp_rdata  <= command_write ? 16'd0 : read_data;
-            rsp_status <= {coef_drop_now || coef_read_refused, !mapped};
+            state <= IDLE;
           end
         end
 
         default: begin
-          if (fetch_abort) begin
-            state      <= IDLE;
-            rsp_toggle <= !rsp_toggle;
-            rsp_rdata  <= 16'd0;
-            rsp_status <= 2'b10;
-          end else if (fetch_done) begin
-            state      <= IDLE;
-            rsp_toggle <= !rsp_toggle;
-            rsp_rdata  <= coef_rd_data[15:0];
-            rsp_status <= 2'b00;
+          if (fetch_abort || fetch_done) begin
+            state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // Post the response, clocked only in the cycle that ends a command
+  logic response_clk;
+
+  pwmc_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (respond),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_toggle <= 1'b0;
+      rsp_rdata  <= 16'd0;
+      rsp_status <= 2'b00;
+    end else begin
+      rsp_toggle <= !rsp_toggle;
+      if (fetch_abort) begin
+        rsp_rdata  <= 16'd0;
+        rsp_status <= 2'b10;
+      end else if (fetch_done) begin
+        rsp_rdata  <= coef_rd_data[15:0];
+        rsp_status <= 2'b00;
+      end else begin
+        rsp_rdata  <= command_write ? 16'd0 : read_data;
+        rsp_status <= {coef_drop_now || coef_read_refused, !mapped};
+      end
     end
   end
 

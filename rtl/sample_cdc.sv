@@ -3,6 +3,7 @@
 module sample_cdc (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         rx_rst_n,
   input  logic [191:0] frame_data,
   input  logic         frame_toggle,
@@ -60,16 +61,31 @@ module sample_cdc (
     end
   end
 
-  // Take the held frame
+  // Mark the frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_event   <= 1'b0;
-      frame_samples <= '0;
+      frame_event <= 1'b0;
     end else begin
       frame_event <= transfer;
-      if (transfer) begin
-        frame_samples <= frame_data;
-      end
+    end
+  end
+
+  // Take the held frame. The gate enable is the synchronized qualifier
+  // transfer, so the gated flops load only after frame_data has settled.
+  logic frame_clk;
+
+  pwmc_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_samples <= '0;
+    end else begin
+      frame_samples <= frame_data;
     end
   end
 

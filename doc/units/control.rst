@@ -371,6 +371,33 @@ Interrupt
 comes from a register and follows a change of STATUS or IRQ_ENABLE one
 ``clk`` cycle later.
 
+Clock gates
+~~~~~~~~~~~
+
+Registers that hold between commands are clocked through gates (test enable
+``scan_en``) that open only in the cycles in which they may load, so they
+take the same values in the same cycles as on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock enabled in the cycle
+   * - ``command_write``, ``command_addr``, ``command_data``
+     - A request is taken
+   * - ``irq_flag_enable``, ``irq_clamp_enable``
+     - A write to IRQ_ENABLE
+   * - ``coef_buffer``
+     - A write to COEF_DATA, or a fetched word arrives
+   * - ``coef_word``, ``coef_lane``, ``coef_write_pending``
+     - A command executes, a word waits for the port, or a fetch ends
+   * - ``rsp_toggle``, ``rsp_rdata``, ``rsp_status``
+     - A command ends with its response
+
+The command registers sit at the crossing from the ring clock. Their gate is
+enabled by the synchronized qualifier ``take``, so the request fields are
+sampled only after they have settled.
+
 Resets
 ------
 

@@ -328,6 +328,10 @@ which ``carrier_count`` is c. Some cases follow from this rule:
 An assertion in ``edge_gen`` checks that a <= b in every period that carries
 audio, so a leg's ticks never cross. The requantizer's clamps guarantee it.
 
+The three tick registers of a generator share one clock gate, which opens only
+in the cycles that write a or b or load the current tick, four in each carrier
+period. The pad register stays on ``clk``.
+
 Over-range input
 ----------------
 

@@ -109,6 +109,10 @@ that completes less than about five clk cycles before a receiver reset can
 therefore arrive with zero samples. The same reset unlocks the rate tracker,
 so that frame is never played.
 
+``frame_samples`` runs on a clock gate enabled by the transfer, so its flops
+are clocked only in the cycle that loads them. The enable is the
+synchronized qualifier of the crossing, by which ``frame_data`` has settled.
+
 .. list-table::
    :header-rows: 1
 
@@ -118,6 +122,9 @@ so that frame is never played.
    * - ``clk``, ``rst_n``
      - In
      - Core clock and core reset
+   * - ``scan_en``
+     - In
+     - Test enable of the clock gates
    * - ``rx_rst_n``
      - In
      - Receiver reset, bclk domain
@@ -143,6 +150,9 @@ Rate tracker
    * - Port
      - Direction
      - Function
+   * - ``scan_en``
+     - In
+     - Test enable of the clock gates
    * - ``carrier_count[8:0]``
      - In
      - Carrier count, 0 in cycle 0
@@ -302,6 +312,34 @@ The outputs are loaded at the edge that starts count 16 (208) and hold for
 192m + 15, and low in all other cycles. When it is low for an instant,
 ``pos_index``, ``pos_phase`` and ``pos_frac`` are zero for that instant.
 Instant 0 never has a position.
+
+Clock gates
+~~~~~~~~~~~
+
+Most of the tracker's state changes only at a frame event, at an instant or
+during a job, so those registers are clocked through gates that open only in
+such cycles. Each gate's enable covers every condition under which its
+registers load, so they take the same values in the same cycles as on
+``clk``. ``age``, the lock state, the job requests, the sequencer and
+``pos_valid`` stay on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock enabled in the cycle
+   * - ``event_age``, ``write_index``
+     - ``frame_event``
+   * - ``instant_age``, ``instant_base``
+     - An instant is requested while locked
+   * - ``period``, ``period_carry``, ``offset``, ``error``, the limits,
+       ``reciprocal``, ``remainder``
+     - A seed, or the filter job
+   * - ``product``, ``multiplier``, ``result_valid``, ``result_index``,
+       ``result_fraction``
+     - An unlock, a position trigger, or the position job
+   * - ``pos_index``, ``pos_phase``, ``pos_frac``
+     - The window opens
 
 Delay from input to output
 --------------------------

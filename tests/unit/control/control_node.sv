@@ -89,6 +89,7 @@ module control_node (
   reg_file u_reg_file (
     .clk             (clk),
     .rst_n           (pad_rst_clk_n),
+    .scan_en         (1'b0),
     .core_rst_n      (core_rst_n),
     .ring_rst_n      (ring_rst_n),
     .req_toggle      (req_toggle),

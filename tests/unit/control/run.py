@@ -11,6 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
+CELLS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "verilog"
 sys.path.insert(0, str(ROOT / "model"))
 
 from pwmc_model import ring  # noqa: E402
@@ -19,8 +20,11 @@ NODES = 3
 FILES = [
     ROOT / "rtl/pwmc_sync.sv",
     ROOT / "rtl/pwmc_reset_sync.sv",
+    ROOT / "rtl/pwmc_clock_gate.sv",
     ROOT / "rtl/ring_if.sv",
     ROOT / "rtl/reg_file.sv",
+    CELLS / "sg13g2_udp.v",
+    CELLS / "sg13g2_stdcell.v",
     HERE / "coef_port_model.sv",
     HERE / "control_node.sv",
     HERE / "tb_control.sv",

@@ -420,7 +420,8 @@ def main():
             print(f"{scenario.name}: pass ({report})")
 
     if not arguments.names or "crossing_assertion" in arguments.names:
-        problems, report = run_crossing(simulator, [ROOT / "rtl" / "edge_gen.sv", HERE / "tb_edge_gen_cross.sv"])
+        crossing = [ROOT / "rtl" / "edge_gen.sv", ROOT / "rtl" / "pwmc_clock_gate.sv", HERE / "tb_edge_gen_cross.sv"]
+        problems, report = run_crossing(simulator, crossing)
         if problems:
             failed += 1
             print("crossing_assertion: FAIL")

@@ -19,6 +19,7 @@ module tb_edge_gen_cross;
   edge_gen u_dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .carrier_count (carrier_count),
     .tick          (tick),
     .write_rise    (write_rise),

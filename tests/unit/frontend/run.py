@@ -19,12 +19,16 @@ from pwmc_model import frontend as model  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "frontend" / "unit"
+CELLS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "verilog"
 SOURCES = [
     ROOT / "rtl" / "pwmc_sync.sv",
     ROOT / "rtl" / "pwmc_reset_sync.sv",
+    ROOT / "rtl" / "pwmc_clock_gate.sv",
     ROOT / "rtl" / "tdm_rx.sv",
     ROOT / "rtl" / "sample_cdc.sv",
     ROOT / "rtl" / "rate_tracker.sv",
+    CELLS / "sg13g2_udp.v",
+    CELLS / "sg13g2_stdcell.v",
     HERE / "tb_frontend.sv",
 ]
 TOP = "tb_frontend"

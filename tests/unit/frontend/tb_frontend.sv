@@ -67,6 +67,7 @@ module tb_frontend;
   sample_cdc u_sample_cdc (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (1'b0),
     .rx_rst_n      (rx_rst_n),
     .frame_data    (frame_data),
     .frame_toggle  (frame_toggle),
@@ -78,6 +79,7 @@ module tb_frontend;
   rate_tracker u_rate_tracker (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (1'b0),
     .carrier_count (carrier_count),
     .frame_event   (frame_event),
     .rx_in_reset   (rx_in_reset),
