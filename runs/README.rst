@@ -483,3 +483,23 @@ buffers and repairs.
      - 0
      - 2.580
      - 21-rollin-baseline.rst
+   * - 22a clock gates in the converter
+     - 99d3ac5
+     - GDS; whole sign-off
+     - +0.864
+     - 0
+     - +0.045
+     - n/a
+     - 0
+     - 2.580
+     - 22-clock-gating.rst
+   * - 22b clock gates in the front end, registers and edge generators
+     - ebc61aa
+     - GDS; whole sign-off
+     - +0.515
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 2.580
+     - 22-clock-gating.rst

@@ -17,6 +17,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Release 2.0 draws at least 15% less than release 1.2's 71.47 mW (run 19) on the
+# same workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 60.75
+
 # Pad cells, in every corner
 [[corner]]
 name = "slow_1p08V_125C"

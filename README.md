@@ -112,6 +112,10 @@ filter's own state flop being the worst at 58.1 ps (limit 150 ps).
 | Step | Run, commit | Result |
 |---|---|---|
 | Fault filter rolled into the sources | commit 585957e | sign-off's lock, design and bench checks pass; the bench equals the one that release 1.1 ran on its patched copy |
+| Vectors independent of the numerical library | commit 478a7d5 | byte-identical under the machine's Python, the tools' Python and the distribution's python3 with its numpy; `.ci/run` under `env -i` passed in 7 min 49 s |
+| Power baseline, outline fixed at RTL freeze | run 21b, commit d729fd5 | 71.72 mW (1.2: 71.47 mW); setup -0.691 ns on one scheduler path (`runs/21-rollin-baseline.rst`) |
+| Clock gates in the converter | run 22a, commit 99d3ac5 | 62.52 mW; setup +0.864 ns, hold +0.045 ns |
+| Clock gates in the front end, register file and edge generators | run 22b, commit ebc61aa | 55.96 mW (goal 60.75 mW); setup +0.515 ns, hold +0.078 ns, clock skew 0.307 ns; mutants 24 of 30 (`runs/22-clock-gating.rst`) |
 
 ## What is closed and what is open
 
