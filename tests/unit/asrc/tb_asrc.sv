@@ -14,7 +14,11 @@ module tb_asrc;
 
   // Clock and reset
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+
+  // Assert the reset after time zero, so that flops on a gated clock that never rises
+  // in reset still see the reset edge
+  initial #1 rst_n = 1'b0;
 
   always #3.571 clk = ~clk;
 

@@ -5,7 +5,11 @@
 module tb_edge_gen_cross;
 
   logic       clk = 1'b0;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
+
+  // Assert the reset after time zero, so that flops on a gated clock that never rises
+  // in reset still see the reset edge
+  initial #1 rst_n = 1'b0;
   logic [8:0] carrier_count = '0;
   logic [8:0] tick = '0;
   logic       write_rise = 1'b0;
