@@ -41,6 +41,7 @@ module survivor_position (
   rate_tracker u_rate_tracker (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (1'b0),
     .carrier_count (carrier_count),
     .frame_event   (frame_event),
     .rx_in_reset   (rx_in_reset),

@@ -41,6 +41,11 @@ module survivor_regs (
 
   always_ff @(posedge clk) started <= 1'b1;
 
+  // Functional mode
+  logic scan_en;
+
+  assign scan_en = 1'b0;
+
   // Connect every other port by name, so that a port added to the register file fails elaboration
   reg_file u_reg_file (
     .rst_n (rst_n & started),

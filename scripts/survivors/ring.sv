@@ -88,6 +88,11 @@ module survivor_ring (
     .rsp_status (rsp_status)
   );
 
+  // Functional mode
+  logic scan_en;
+
+  assign scan_en = 1'b0;
+
   // Connect every other port by name, so that a port added to the register file fails elaboration
   reg_file u_reg_file (
     .rst_n (pad_rst_clk_n),

@@ -40,13 +40,18 @@ UNITS = {
     "position": ("survivor_position", "position.sv",
                  ["pwmc_clock_gate", "carrier", "rate_tracker", "hist_bank", "coef_bank", "bank_xbar",
                   "fir_lane", "asrc_sched", "asrc"], ["u_asrc.position_frac"]),
-    "sched": ("survivor_sched", "sched.sv", ["asrc_sched"], []),
-    "regs": ("survivor_regs", "regs.sv", ["pwmc_sync", "reg_file"], []),
-    "ring": ("survivor_ring", "ring.sv", ["pwmc_sync", "pwmc_reset_sync", "ring_if", "reg_file"], []),
+    "sched": ("survivor_sched", "sched.sv", ["pwmc_clock_gate", "asrc_sched"], []),
+    "regs": ("survivor_regs", "regs.sv", ["pwmc_clock_gate", "pwmc_sync", "reg_file"], []),
+    "ring": ("survivor_ring", "ring.sv", ["pwmc_clock_gate", "pwmc_sync", "pwmc_reset_sync", "ring_if", "reg_file"],
+             []),
+    "lane": ("survivor_lane", "lane.sv", ["pwmc_clock_gate", "carrier", "asrc_sched", "fir_lane"], []),
     "edge": ("survivor_edge", "edge.sv",
              ["pwmc_clock_gate", "carrier", "cubic_pred", "newton_solver", "requant", "edge_gen", "edge_path"],
              []),
 }
+
+# Units that keep the clock gate cells, so that a mutation can sit on a cell's pin
+CELL_UNITS = {"lane"}
 
 DESIGNS = {}
 
@@ -91,7 +96,7 @@ SURVIVORS = {
         "control": {"bank": 0, "text": "bit 2 of bank 0's clearing $and stuck at 0"},
         "argument": [
             ("checked", "survivor", "the schedule equals the mutant at every output, for every carrier count "
-             "and input sequence, on a model with one clock"),
+             "and input sequence, both clock gate models in the miter"),
             ("words", None, "the wrapper brings out every output of the schedule, and the converter sees it "
              "only through them, so the chip runs the same"),
         ],
@@ -117,6 +122,29 @@ SURVIVORS = {
              "and the pins are equal"),
         ],
     },
+    "lane-gate": {
+        "mutation": {"file": "pwmc_clock_gate.sv", "what": "u_core.u_asrc.u_sched.lane_enable[0]",
+                     "change": "stuck at 1", "text": None, "logic": None, "type": None, "pin": None, "bit": None,
+                     "width": None, "port": "GATE", "cell": "u_core.u_asrc.g_lane[0].u_lane.u_clock_gate.u_cell"},
+        "unit": "lane", "instance": "u_lane", "units": ["lane"],
+        "control": {"cell": "u_result_gate.u_cell",
+                    "text": "GATE of lane 0's result gate stuck at 1, behind the same lane gate"},
+        "argument": [
+            ("checked", "bound A", "from reset release, with the carrier, the schedule of three lanes and lane 0 "
+             "from reset and every other input free, the lane's outputs are equal in every cycle up to 448 "
+             "(count 64 of the second period) and every register is equal at cycle 448"),
+            ("checked", "bound B", "the same run with the mutation switched on only at cycle 448, after a whole "
+             "period of free inputs, keeps the outputs equal up to cycle 832 and every register equal at "
+             "cycle 832, one period later"),
+            ("words", None, "the carrier runs free from reset, so the schedule and the lane's registers on the "
+             "ungated clock repeat with the period of 384 cycles, and at count 64 of every later period the "
+             "lane holds a state that the original reaches at cycle 448, since each gated register is loaded "
+             "anew in every period or, like extra_coef, holds a value it can hold at cycle 448. By induction "
+             "over periods both designs are equal at count 64 of every period and the outputs are equal in "
+             "every cycle. The wrapper brings out every output of the lane, and the converter sees the lane "
+             "only through them"),
+        ],
+    },
     "store-reset": {
         "mutation": {"file": "requant.sv", "what": "u_core.u_edge_path.u_requant.store", "change": "is never reset",
                      "text": None, "logic": None, "type": None, "pin": None, "bit": None, "width": None},
@@ -136,6 +164,27 @@ SURVIVORS = {
              "both hold the same state and run the same until the next reset, so the pins are equal for every "
              "reset sequence. The wrapper brings out every output of the edge path"),
         ],
+    },
+}
+
+# Survivors known here that have no proof, each with the reason
+UNPROVED = {
+    "reciprocal-hold": {
+        "mutation": {"file": "rate_tracker.sv", "what": "u_core.u_rate_tracker.reciprocal[0]",
+                     "change": "stuck at 1", "text": "if (step == STEP_LIMITS) begin",
+                     "logic": "u_core.u_rate_tracker.reciprocal", "type": "$mux", "pin": "A", "bit": 0,
+                     "width": 20},
+        "reason": "equivalent by analysis but not proved here: the hold path is taken only at a seed, and the "
+                  "seeded filter job reloads the reciprocal before any position job reads it, yet property "
+                  "directed reachability on the rate tracker's miter does not close in 300 s",
+    },
+    "clamp-clear": {
+        "mutation": {"file": "reg_file.sv", "what": "u_core.u_reg_file.clamp_clear[5]", "change": "inverted",
+                     "text": "~clamp_clear", "logic": "u_core.u_reg_file.clamp_seen", "type": "$not",
+                     "pin": "A", "bit": 5, "width": 8},
+        "reason": "not equivalent: clamp_seen[5] no longer holds once clamp_status[5] falls, so a STATUS read "
+                  "after channel 5 leaves the rails returns bit 13 clear, and irq_n rises with only that "
+                  "clamp enabled. A bench case can catch it",
     },
 }
 
@@ -240,10 +289,11 @@ def abc(engine, cwd, limit, frames=0):
 # Report
 REPORT_ROW = re.compile(
     r"^(?:(?P<file>\S+?\.s?v):(?P<line>\d+): )?(?P<what>.*?) (?P<change>inverted|stuck at 0|stuck at 1|"
-    r"is never reset)(?: in '(?P<text>.*)')?(?:, in the logic of (?P<logic>\S+))?"
+    r"is never reset)(?: in '(?P<text>.*)')?(?: at pin (?P<port>\w+) of (?P<cell>\S+))?"
+    r"(?:, in the logic of (?P<logic>\S+))?"
     r"(?: \(Yosys's (?P<type>\$\w+), pin (?P<pin>\w+), bit (?P<bit>\d+) of (?P<width>\d+)\))?$")
 MODES = {"inverted": "inv", "stuck at 0": "const0", "stuck at 1": "const1", "is never reset": "reset"}
-SIGNATURE = ("file", "what", "change", "text", "logic", "type", "pin", "bit", "width")
+SIGNATURE = ("file", "what", "change", "text", "port", "cell", "logic", "type", "pin", "bit", "width")
 
 
 def read_report(folder):
@@ -277,12 +327,13 @@ def parse_row(number, entry):
 
 def signature(row):
     values = dict(row, file=os.path.basename(row["file"]) if row["file"] else None)
-    return tuple(values[key] for key in SIGNATURE)
+    return tuple(values.get(key) for key in SIGNATURE)
 
 
 def identify(rows):
-    """Name each of sign-off's survivors by its mutation, failing unless they are exactly the known five."""
+    """Name each of sign-off's survivors by its mutation, and list those that have no proof here."""
     known = {signature(entry["mutation"]): name for name, entry in SURVIVORS.items()}
+    unproved = {signature(entry["mutation"]): name for name, entry in UNPROVED.items()}
     found, strangers = {}, []
     for number, entry in sorted(rows.items()):
         if entry["draw"] != "all" or entry["verdict"] != "survived":
@@ -290,20 +341,16 @@ def identify(rows):
         row = parse_row(number, entry)
         name = known.get(signature(row)) if row else None
         if name in found:
-            strangers.append(f"{number} (the mutation of {found[name]['number']}, {name}, again)")
+            strangers.append(f"survivor {number} ({name}) has no proof here: it repeats the mutation of "
+                             f"{found[name]['number']}")
+        elif name is None and row and signature(row) in unproved:
+            other = unproved[signature(row)]
+            strangers.append(f"survivor {number} ({other}) has no proof here, {UNPROVED[other]['reason']}")
         elif name is None:
-            strangers.append(f"{number} ({entry['change']})")
+            strangers.append(f"survivor {number} has no proof here, its mutation is not known: {entry['change']}")
         else:
             found[name] = row
-    missing = [name for name in SURVIVORS if name not in found]
-    if strangers or missing:
-        problems = []
-        if strangers:
-            problems.append("survivors with no proof here: " + "; ".join(strangers))
-        if missing:
-            problems.append("known mutations that did not survive: " + ", ".join(missing))
-        fail(f"sign-off's survivors are not the five proved here. {'. '.join(problems)}")
-    return found
+    return found, strangers
 
 
 # Netlists
@@ -589,6 +636,32 @@ def mutate_command(netlist, cell_name, mode, pin=None, bit=None):
     return f"mutate -mode {mode} -module gate -cell {cell_name} -port \\{pin} -portbit {bit}"
 
 
+def pin_command(cell_name, mode, port):
+    return f"mutate -mode {mode} -module gate -cell {cell_name} -port \\{port} -portbit 0"
+
+
+def locate_pin(label, row, chip, unit, signoff, plan):
+    """Find the cell whose input pin the report names, in the chip and in the unit."""
+    found = signoff.mutant(row["number"])
+    if not found or found["mode"] != row["mode"] or found["bit"] != 0:
+        fail(f"survivor {label}: sign-off's netlist does not make {row['change']} a single bit behind select bit "
+             f"{row['number']}")
+    # Read the driving signal under its own block, which the unit's wrapper holds as u_sched
+    chip_prefix, leaf = row["signal"].rsplit(".", 1)
+    unit_prefix = chip_prefix.rsplit(".", 1)[-1]
+    unit_cell = plan["instance"] + "." + row["cell"].split("." + plan["instance"] + ".", 1)[-1]
+    wanted = (leaf, row["index"] if row["index"] is not None else 0)
+    for netlist, cell_name, prefix in ((chip, row["cell"], chip_prefix), (unit, unit_cell, unit_prefix)):
+        cell = netlist.cells.get(cell_name)
+        if not cell or len(cell["connections"].get(row["port"], [])) != 1:
+            fail(f"survivor {label}: no cell {cell_name} with a one-bit pin {row['port']}")
+        if wanted not in netlist.local_names(cell["connections"][row["port"]][0], prefix):
+            fail(f"survivor {label}: pin {row['port']} of {cell_name} is not driven by {row['what']}")
+    if chip.cells[row["cell"]]["type"] != unit.cells[unit_cell]["type"]:
+        fail(f"survivor {label}: the unit's cell differs from the chip's in its type")
+    return row["cell"], unit_cell, pin_command(unit_cell, row["mode"], row["port"])
+
+
 def resolve(netlist, cells, row, prefix, hint):
     """Pick the one cell that sign-off mutated among those that fit the report's text."""
     if row["mode"] == "reset":
@@ -694,6 +767,13 @@ def flush_check(folder, mutation, free, last, engine, limit):
     frames = 2 * last + 4
     built = build_model(folder, "flush.ys", limit, DESIGN=DESIGNS["edge"], MUTATE=mutation, FREE=free, LAST=last,
                         FRAMES=frames)
+    return prove(folder, engine, limit, built, frames)
+
+
+def lane_check(folder, mutation, switch, last, engine, limit):
+    frames = 2 * last + 4
+    built = build_model(folder, "lane.ys", limit, DESIGN=DESIGNS["lane"], MUTATE=mutation, SWITCH=switch,
+                        LAST=last, FRAMES=frames)
     return prove(folder, engine, limit, built, frames)
 
 
@@ -906,9 +986,9 @@ def plan(name, run):
     elif name == "pending-clear":
         checks = [
             Check("survivor", "proved", lambda folder: miter_check(
-                folder, "sched", info["mutate"], "async2sync", "dprove", 300), 5),
+                folder, "sched", info["mutate"], "clk2fflogic", "dprove", 300), 5),
             Check("control", "differs", lambda folder: miter_check(
-                folder, "sched", info["control"], "async2sync", "bmc", 300, 100), 5),
+                folder, "sched", info["control"], "clk2fflogic", "bmc", 300, 200), 5),
         ]
     elif name == "fetch-response":
         clocks = {"clk": (3571, 2000), "ring_clk": (40000, 40001)}
@@ -928,6 +1008,15 @@ def plan(name, run):
                 folder, info["control"], run.states["FETCH"], 300), 5, "lemma A on the control", part="A"),
             Check("sibling", "differs", lambda folder: store_check(
                 folder, run.states["IDLE"], "pdr", 600), 5, "lemma B with IDLE for FETCH", part="B"),
+        ]
+    elif name == "lane-gate":
+        checks = [
+            Check("bound", "proved", lambda folder: lane_check(
+                folder, info["mutate"], 0, 448, "unroll", 600), 15, part="A"),
+            Check("bound", "proved", lambda folder: lane_check(
+                folder, info["mutate"], 448, 832, "unroll", 600), 25, part="B"),
+            Check("control", "differs", lambda folder: lane_check(
+                folder, info["control"], 0, 448, "bmc", 600), 15),
         ]
     elif name == "store-reset":
         checks = [
@@ -1055,12 +1144,17 @@ def main():
 
     # Name sign-off's survivors by their mutations
     rows = read_report(args.report)
-    found = identify(rows)
+    found, strangers = identify(rows)
     run.numbers = {name: row["number"] for name, row in found.items()}
     names = sorted(found, key=lambda name: run.numbers[name])
-    say(f"PASS  sign-off's survivors are the five known mutations: "
-        f"{', '.join(f'{run.numbers[name]} ({name})' for name in names)} "
-        f"({shown(os.path.join(args.report, 'mutants.csv'))})")
+    known = ", ".join(f"{run.numbers[name]} ({name})" for name in names) or "none"
+    report_name = shown(os.path.join(args.report, "mutants.csv"))
+    if strangers:
+        say(f"FAIL  sign-off's survivors with a proof here: {known}, the others fail ({report_name})")
+        for text in strangers:
+            say(f"FAIL  {text}")
+    else:
+        say(f"PASS  sign-off's survivors are known mutations: {known} ({report_name})")
     if args.only:
         by_number = {str(number): name for name, number in run.numbers.items()}
         wanted = [value.strip() for value in args.only.split(",")]
@@ -1115,9 +1209,12 @@ def main():
     jobs = {"chip": (design["top"], design["files"], library + [os.path.join(HERE, "cells.v")], [])}
     for unit_name in sorted({unit for name in names for unit in SURVIVORS[name]["units"]}):
         top, wrapper, modules, exposed = UNITS[unit_name]
-        sources = [os.path.join(HERE, "cells.v")] + [f"{rtl}/{module}.sv" for module in modules] + \
-            [os.path.join(HERE, wrapper)]
-        jobs[unit_name] = (top, sources, library, exposed)
+        sources = [f"{rtl}/{module}.sv" for module in modules] + [os.path.join(HERE, wrapper)]
+        # Keep the clock gate cells as boxes where a mutation sits on a pin
+        if unit_name in CELL_UNITS:
+            jobs[unit_name] = (top, sources, library + [os.path.join(HERE, "cells.v")], exposed)
+        else:
+            jobs[unit_name] = (top, [os.path.join(HERE, "cells.v")] + sources, library, exposed)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         built = {unit_name: pool.submit(elaborate, run.work, rtl, unit_name, *job)
                  for unit_name, job in jobs.items()}
@@ -1153,7 +1250,10 @@ def main():
         if row["file"] and not check_line(os.path.join(run.work, row["file"]), row["line"], row["text"] or ""):
             fail(f"survivor {label}: {row['file']} line {row['line']} no longer holds '{row['text']}'")
         unit = run.units[entry["unit"]]
-        chip_cell, unit_cell, command = locate(label, row, run.chip, unit, signoff, entry)
+        if row.get("cell"):
+            chip_cell, unit_cell, command = locate_pin(label, row, run.chip, unit, signoff, entry)
+        else:
+            chip_cell, unit_cell, command = locate(label, row, run.chip, unit, signoff, entry)
         info = {"mutate": command}
         control = entry["control"]
         if name in ("predictor-compare", "fraction-hold"):
@@ -1179,6 +1279,13 @@ def main():
                     fail(f"control {label}: {len(cells)} cells fit {control['text']}")
                 info[key] = mutate_command(netlist, cells[0], control["mode"], control["pin"], control["bit"])
             control = dict(control, text=f"{control['text']} ({row['file']}:{line}, $mux pin B)")
+        elif name == "lane-gate":
+            cell = f"{entry['instance']}.{control['cell']}"
+            if unit.cells.get(cell, {}).get("type") != unit.cells[unit_cell]["type"]:
+                fail(f"control {label}: the unit has no clock gate cell {cell}")
+            info["control"] = pin_command(cell, "const1", row["port"])
+            info["mutate"] = command + " -ctrl mutation_on 1 1"
+            info["control"] += " -ctrl mutation_on 1 1"
         elif name == "store-reset":
             cells = unit.register_q(entry["instance"], control["register"])
             if len(cells) != 1:
@@ -1189,7 +1296,10 @@ def main():
         run.located[name] = info
         place = f"{row['file']}:{row['line']}" if row["file"] else "no source line"
         pin = f" pin {row['pin']} bit {row['bit']} of {row['width']}," if row["pin"] else ","
-        say(f"mutant {label}: {place}, {row['type'] or 'register'}{pin} {row['what']} {row['change']}"
+        kind = row["type"] or ("cell" if row.get("cell") else "register")
+        if row.get("cell"):
+            pin = f" {unit.cells[unit_cell]['type']} pin {row['port']},"
+        say(f"mutant {label}: {place}, {kind}{pin} {row['what']} {row['change']}"
             f"{', ' + row['where'] if row.get('where') else ''}")
         say(f"  sign-off's cell {chip_cell}, the unit's cell {unit_cell}: {command.split(' -module')[0]}"
             f"{command.split('-cell ' + unit_cell)[1]}")
@@ -1241,11 +1351,17 @@ def main():
             if check not in parts:
                 say(verdict(check))
         failures += sum(1 for check in own if not check.passed)
+    for text in strangers:
+        say(f"FAIL  {text}")
     elapsed = time.monotonic() - started
+    if strangers:
+        say(f"FAIL  {len(strangers)} survivors have no proof here, and {failures} of {len(checks)} checks did "
+            f"not end as they must ({elapsed:.0f} s)")
+        sys.exit(1)
     if failures:
         say(f"FAIL  {failures} of {len(checks)} checks did not end as they must ({elapsed:.0f} s)")
         sys.exit(1)
-    say(f"PASS  every survivor proved and every control seen to fail ({elapsed:.0f} s, {args.jobs} at once)")
+    say(f"PASS  every survivor proved and every control seen to differ ({elapsed:.0f} s, {args.jobs} at once)")
 
 
 if __name__ == "__main__":

@@ -44,6 +44,7 @@ module survivor_sched (
   ) u_sched (
     .clk                  (clk),
     .rst_n                (rst_n & started),
+    .scan_en              (1'b0),
     .carrier_count        (carrier_count),
     .lane_enable          (lane_enable),
     .slot_start           (slot_start),
