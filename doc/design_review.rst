@@ -9,7 +9,10 @@ the clock and power plans, and the design's own hazards. Only faults that a
 case could show were kept. The table gives each fault, how the plan was
 fixed, the test or run that covers it, and whether that test passed in the
 closing run. Rows R1 to R12 are from the first review, S1 to S4 from the
-second.
+second. Rows G1 to G3 are from a review of the clock gates added for power
+in release 2.0, with the requirements, the plan, the unit notes and the RTL
+change as inputs, in which the gated units were also simulated beside their
+earlier RTL.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +167,34 @@ second.
        causes.
      - Chip run ``ring``: a break right after a three-word burst (odd number of writes) makes no write; front end and control unit benches.
      - passed in the closing run (run 17)
+   * - G1
+     - With the new gates, the tree builder puts an inverter pair behind a
+       gate, and a buffer between the two carries the inverted clock. The
+       memory clock taps read its missing rise arrival as a number, and
+       the clock tree stage stops.
+     - Serious
+     - A point with no rise arrival is no tap (commit 263b6f1).
+     - Layouts of runs 22b and later reach GDS through the tree stage.
+     - passed in run 22b (not a closing run)
+   * - G2
+     - A gate enable stuck at 1 changes power and no output, so such a
+       mutant survives, and the gates add about 75 enables to the draw.
+       The draw on the gated RTL caught 24 of 30, and the survivor proofs
+       had no proof for the three new survivors.
+     - Moderate
+     - Pending row and survivor proofs brought to the new draw: lane-gate
+       is proved, reciprocal-hold is argued but not proved, and
+       clamp-clear needs a bench case. A check in simulation that no gated
+       edge follows a closed enable was proposed and is not yet written.
+     - Sign-off's mutant check; ``make survivor-proofs``.
+     - open: 24 of 30 in run 22b
+   * - G3
+     - A unit bench that holds its reset low from time zero gives no reset
+       edge, so a flop on a gated clock that never rises in reset stays
+       unknown in four-state simulation, where the earlier RTL took its
+       reset value at the first clock edge.
+     - Minor
+     - The unit benches assert their reset after time zero. The chip bench
+       and the four-state bench already did.
+     - Unit benches of the converter and the edge path.
+     - passed (unit benches; not a closing run)
