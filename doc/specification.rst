@@ -133,7 +133,9 @@ The three clocks are asynchronous to each other. When ``test_mode`` is 1,
 the clock muxes ``u_bclk_mux`` and ``u_rclk_mux`` replace bclk and ring_clk
 by the ``clk`` pad, so every flop shifts at 25 MHz on one clock. Clock gates
 (``pwmc_clock_gate``, built on sg13g2_slgcp_1) take their test enable from
-``scan_en``.
+``scan_en``. They stop idle lanes and the solver, and every register group
+of eight bits or more that loads under an enable, by that enable, so that
+a register that holds its value takes no clock edge.
 
 Resets
 ======
