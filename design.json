@@ -65,7 +65,8 @@
       "+test=latency",
       "+test=resets",
       "+test=ring",
-      "+test=fault"
+      "+test=fault",
+      "+test=clamp"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1533,7 +1533,134 @@ def fault_run():
     return run
 
 
-RUNS = {"workload": workload, "latency": latency, "resets": resets, "ring": ring_run, "fault": fault_run}
+# STATUS and IRQ_ENABLE bit of channel 5's clamp
+CLAMP_CHANNEL_5 = 0x2000
+CLAMP_BITS = 0xFF00
+
+# The pads follow the input 48,614 cycles later at 192 kHz, the workload's fitted delay
+DELAY_192K = 48_614
+
+# Frames before the table is loaded: lock, 128 frames of history and a margin
+FILL_FRAMES = 150
+
+
+def clamp_run():
+    """Channel 5 at the rail and back: STATUS keeps its clamp bit, and irq_n stays low, until it is cleared."""
+    run = Run("clamp", budget=1_050_000)
+    hertz = [1499, 2999, 4507, 6007, 8501, 11003, 14009, 17987]
+    small = Source([("sine", 0.25, f, 0.5 * c) for c, f in enumerate(hertz)])
+    rail = Source(small.kinds[:5] + [("dc", -1.0)] + small.kinds[6:])
+    stimulus = run.stimulus
+    stream = run.ring
+    frame = FRAME_BCLKS * BCLK_PS[192000]
+    notes = []
+    reads = []
+    writes = []
+
+    def ring_at(cycle):
+        """Idle the line up to the ring edge at or after a bench cycle."""
+        stream.at(max(len(stream.bits), ring_cycle_at(run.cycle_time(cycle))))
+
+    def write(address, value, label):
+        """A one-word write; returns the bench cycle that starts at the edge where it takes effect."""
+        first, last = stream.send(ring.write_frame(0, address, [value]), label)
+        cycle = chip.clk_edge_after(stimulus, RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS, chip.WRITE_EDGES)
+        writes.append((first, cycle))
+        return cycle
+
+    def read(address, count, label, expect):
+        """A read; expect maps a word to (mask, value). Returns the bench cycle that each word reads."""
+        first, _ = stream.send(ring.read_frame(0, address, count), label)
+        edge = first + 2 * ring.FIELD_BITS + 1
+        samples = [chip.clk_edge_after(stimulus, RING_OFFSET_PS + (edge + chip.HANDOFF_CLOCKS * k) * RING_PERIOD_PS,
+                                       chip.WRITE_EDGES) - 1 for k in range(count)]
+        reads.append((first, label, samples, expect))
+        return samples
+
+    # Enable the interrupt on channel 5's clamp alone, then load the table
+    stimulus.rst_n = [(0, 0), (RESET_RELEASE_PS, 1)]
+    stream.at(start_ring_cycle())
+    write(ring.IRQ_ENABLE, CLAMP_CHANNEL_5, "interrupt on the clamp of channel 5")
+    _, words = load_table()
+    _, last = stream.send(ring.coefficient_load(words), "table")
+    loaded = cycle_of(RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS) + chip.WRITE_EDGES
+    notes.append((2, "pad reset released, loading the coefficient table"))
+    notes.append((loaded, "table loaded"))
+
+    # Start 192 kHz with channel 5 at -1.0, so that the pads carry the rail from the first audio period
+    tdm_start = frame_start_after(run.cycle_time(loaded) - FILL_FRAMES * frame)
+    notes.append((cycle_of(tdm_start), "frames start, channel 5 at -1.0"))
+
+    # Return channel 5 to a small sine, which reaches the pads 16 periods after the table is loaded
+    back = loaded + 16 * CARRIER - DELAY_192K
+    tdm_time = run.tdm.frames(tdm_start, 192000, (run.cycle_time(back) - tdm_start) // frame + 1, rail)
+    returned = cycle_of(tdm_time) + DELAY_192K
+    notes.append((returned, "channel 5 back from the rail at the pads"))
+
+    # Read STATUS four periods later, clear the clamp bit and read STATUS again
+    ring_at(returned + 4 * CARRIER - chip.WRITE_EDGES - 2 * ring.FIELD_BITS * RING_PERIOD_PS // CLK_PERIOD_PS)
+    expect = {0: (CLAMP_BITS, CLAMP_CHANNEL_5), 1: (0xFFFF, CLAMP_CHANNEL_5)}
+    sample = read(ring.STATUS, 2, "STATUS and IRQ_ENABLE after the clamps", expect)[0]
+    stream.idle(20)
+    cleared = write(ring.STATUS, CLAMP_CHANNEL_5, "clear the clamp bit of channel 5")
+    stream.idle(20)
+    read(ring.STATUS, 1, "STATUS after the clear", {0: (CLAMP_BITS, 0)})
+    end_cycle = cycle_of(RING_OFFSET_PS + (len(stream.bits) + 40) * RING_PERIOD_PS)
+    run.tdm.frames(tdm_time, 192000, (run.cycle_time(end_cycle) - tdm_time) // frame + 2, small, True)
+    run.model(end_cycle)
+
+    # The ring timing assumed above
+    traffic = run.traffic
+    first_bits = {start: number for number, (start, _) in enumerate(traffic.frames)}
+    for first, cycle in writes:
+        taken = [access.cycle for access in traffic.accesses if access.frame == first_bits[first]]
+        if taken != [cycle]:
+            raise ValueError(f"clamp: the write at ring cycle {first} takes effect at {taken}, not {cycle}")
+    for first, label, samples, expect in reads:
+        accesses = sorted((access for access in traffic.accesses if access.frame == first_bits[first]),
+                          key=lambda access: access.ring_edge)
+        if [access.cycle - 1 for access in accesses] != samples:
+            raise ValueError(f"clamp: {label} reads cycles {[access.cycle - 1 for access in accesses]}, not {samples}")
+        for word, (mask, value) in expect.items():
+            got, _ = run.registers.read_word(accesses[word])
+            if got & mask != value:
+                raise ValueError(f"clamp: {label}, word {word} reads {got:04x} in the model, expected {value:04x} under {mask:04x}")
+
+    # Audio from the table load on, so the pads carry the rail
+    audio = run.live_periods()[0]
+    if audio > loaded + 4 * CARRIER:
+        raise ValueError(f"clamp: the audio starts in cycle {audio}, {audio - loaded} cycles after the table load")
+
+    # Channel 5 alone clamps, and its clamp status falls at least two periods before STATUS is read
+    clamps = [(cycle, value) for cycle, value in enumerate(run.result.clamp_status) if value]
+    if not clamps or any(value != CLAMP_CHANNEL_5 >> 8 for _, value in clamps):
+        raise ValueError("clamp: the model's clamp status is not channel 5's alone")
+    first_clamp, last_clamp = clamps[0][0], clamps[-1][0]
+    if last_clamp + 2 * CARRIER > sample:
+        raise ValueError(f"clamp: channel 5 clamps in cycle {last_clamp}, too close to the STATUS read in {sample}")
+    print(f"gen_cases: clamp: channel 5 clamps from cycle {first_clamp} to {last_clamp}, STATUS read in {sample}", flush=True)
+    notes.append((first_clamp, "channel 5 clamps"))
+
+    # irq_n low from the cycle after the first clamp's STATUS event until the clear
+    irq = run.registers.irq_n()
+    irq_windows = [(2, first_clamp + 2, 1), (first_clamp + 2, cleared + 1, 0), (cleared + 1, end_cycle, 1)]
+    for start, end, level in irq_windows:
+        wrong = [cycle for cycle in range(start, end) if irq[cycle] != level]
+        if wrong:
+            raise ValueError(f"clamp: the model's irq_n is {1 - level} in cycle {wrong[0]} of {start} to {end}")
+
+    case = run.case
+    case.check("compare", 2, end_cycle)
+    for start, end, level in irq_windows:
+        case.check("irq", start, end, argument=level)
+    for cycle, text in notes:
+        case.note(cycle, text)
+    run.write()
+    return run
+
+
+RUNS = {"workload": workload, "latency": latency, "resets": resets, "ring": ring_run, "fault": fault_run,
+        "clamp": clamp_run}
 
 
 def main():
