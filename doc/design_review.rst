@@ -184,10 +184,11 @@ earlier RTL.
      - Moderate
      - Pending row and survivor proofs brought to the new draw: lane-gate
        is proved, reciprocal-hold is argued but not proved, and
-       clamp-clear needs a bench case. A check in simulation that no gated
-       edge follows a closed enable was proposed and is not yet written.
-     - Sign-off's mutant check; ``make survivor-proofs``.
-     - open: 24 of 30 in run 22b
+       clamp-clear, a real escape, is caught by the new chip run
+       ``clamp``. A check in simulation that no gated edge follows a closed
+       enable was proposed and is not yet written.
+     - Sign-off's mutant check; ``make survivor-proofs``; chip run ``clamp``.
+     - open: 25 of 30 (CI run of commit 559f6e1)
    * - G3
      - A unit bench that holds its reset low from time zero gives no reset
        edge, so a flop on a gated clock that never rises in reset stays

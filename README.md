@@ -116,15 +116,17 @@ filter's own state flop being the worst at 58.1 ps (limit 150 ps).
 | Power baseline, outline fixed at RTL freeze | run 21b, commit d729fd5 | 71.72 mW (1.2: 71.47 mW); setup -0.691 ns on one scheduler path (`runs/21-rollin-baseline.rst`) |
 | Clock gates in the converter | run 22a, commit 99d3ac5 | 62.52 mW; setup +0.864 ns, hold +0.045 ns |
 | Clock gates in the front end, register file and edge generators | run 22b, commit ebc61aa | 55.96 mW (goal 60.75 mW); setup +0.515 ns, hold +0.078 ns, clock skew 0.307 ns; mutants 24 of 30 (`runs/22-clock-gating.rst`) |
+| Chip run `clamp` for the sticky clamp bits | CI run of commit 559f6e1 | mutants 25 of 30; the six bench runs took 51 s of processor time (sign-off's note; 46 s in an earlier bench check) |
 
 On this branch the power goal of 2.0 is met on run 22b's layout, not yet
 by a closing run: 55.96 mW against 60.75 mW. Its sign-off passed every check
 but the record of 1.0's figures, which the closing run of 2.0 writes anew,
 and the two open items. Open on 2.0: the mutant draw on the gated RTL
-caught 24 of 30 (bar 26), with four survivors proved by
-`scripts/survivors/run.py`, one argued but not proved (reciprocal-hold) and
-one real escape without a bench case yet (clamp-clear, see
-`signoff/pending`); the clock skew at the slow corner rose from 0.169 to
+caught 24 of 30 (bar 26); a new chip run, `clamp`, catches the one real
+escape (clamp-clear), which brings it to 25 of 30, with four survivors
+proved by `scripts/survivors/run.py` and one argued but not proved
+(reciprocal-hold, see `signoff/pending`); with that run the six bench runs
+take 46 to 51 s of processor time, over the plan's 40 s; the clock skew at the slow corner rose from 0.169 to
 0.307 ns, with a weak buffer in the tree path to the mute synchronizer; the
 hand-off views, the kit's extra rules, the closing `make signoff` and the
 release run of 2.0 have not run. The gates were reviewed as an
