@@ -437,6 +437,37 @@ def ring_cycle_at(time_ps):
     return max(0, -(-(time_ps - RING_OFFSET_PS) // RING_PERIOD_PS))
 
 
+def write_cycle(stimulus, last):
+    """Bench cycle that starts at the edge where a write whose frame ends at ring cycle `last` takes effect."""
+    return chip.clk_edge_after(stimulus, RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS, chip.WRITE_EDGES)
+
+
+def read_cycles(stimulus, first, count):
+    """Bench cycle that each word of a read frame starting at ring cycle `first` reads."""
+    edge = first + 2 * ring.FIELD_BITS + 1
+    return [chip.clk_edge_after(stimulus, RING_OFFSET_PS + (edge + chip.HANDOFF_CLOCKS * k) * RING_PERIOD_PS,
+                                chip.WRITE_EDGES) - 1 for k in range(count)]
+
+
+def check_ring_timing(run, name, writes, reads):
+    """Hold the model to the write and read cycles that a run assumed, and to the values it expects."""
+    traffic = run.traffic
+    first_bits = {start: number for number, (start, _) in enumerate(traffic.frames)}
+    for first, cycle in writes:
+        taken = [access.cycle for access in traffic.accesses if access.frame == first_bits[first]]
+        if taken != [cycle]:
+            raise ValueError(f"{name}: the write at ring cycle {first} takes effect at {taken}, not {cycle}")
+    for first, label, samples, expect in reads:
+        accesses = sorted((access for access in traffic.accesses if access.frame == first_bits[first]),
+                          key=lambda access: access.ring_edge)
+        if [access.cycle - 1 for access in accesses] != samples:
+            raise ValueError(f"{name}: {label} reads cycles {[access.cycle - 1 for access in accesses]}, not {samples}")
+        for word, (mask, value) in expect.items():
+            got, _ = run.registers.read_word(accesses[word])
+            if got & mask != value:
+                raise ValueError(f"{name}: {label}, word {word} reads {got:04x} in the model, expected {value:04x} under {mask:04x}")
+
+
 def load_table():
     """Signed coefficients h[0..4095] and the 1,024 words that load them."""
     table = []
@@ -657,7 +688,7 @@ def soft_reset(run, bits, release_cycle, label):
     start = ring_cycle_at(run.cycle_time(release_cycle - 24)) - len(frame)
     run.ring.at(start)
     _, last = run.ring.send(frame, label)
-    pulse = chip.clk_edge_after(run.stimulus, RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS, chip.WRITE_EDGES)
+    pulse = write_cycle(run.stimulus, last)
     return pulse, pulse + chip.SOFT_RESET_CYCLES + 2
 
 
@@ -1091,7 +1122,7 @@ def resets():
         edge = ring_cycle_at(fall_target - chip.WRITE_EDGES * CLK_PERIOD_PS) - 1
         stream.at(edge - len(write))
         first, last = stream.send(write, f"receiver soft reset {i}")
-        pulse = chip.clk_edge_after(run.stimulus, RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS, chip.WRITE_EDGES)
+        pulse = write_cycle(run.stimulus, last)
         notes.append((pulse, f"receiver soft reset {i}: {'odd' if odd else 'even'} frame, bit {position}"))
         release_index = rx_release_edge(run, pulse)
         current = tdm.edge_count()
@@ -1284,16 +1315,14 @@ def fault_run():
     def write(address, value, label):
         """A one-word write; returns the bench cycle that starts at the edge where it takes effect."""
         first, last = send(ring.write_frame(0, address, [value]), label)
-        cycle = chip.clk_edge_after(stimulus, RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS, chip.WRITE_EDGES)
+        cycle = write_cycle(stimulus, last)
         writes.append((first, cycle))
         return cycle
 
     def read(address, count, label, expect):
         """A read; expect maps a word to (mask, value). Returns the bench cycle that each word reads."""
         first, _ = send(ring.read_frame(0, address, count), label)
-        edge = first + 2 * ring.FIELD_BITS + 1
-        samples = [chip.clk_edge_after(stimulus, RING_OFFSET_PS + (edge + chip.HANDOFF_CLOCKS * k) * RING_PERIOD_PS,
-                                       chip.WRITE_EDGES) - 1 for k in range(count)]
+        samples = read_cycles(stimulus, first, count)
         reads.append((first, label, samples, expect))
         return samples
 
@@ -1481,21 +1510,7 @@ def fault_run():
     run.model(end_cycle)
 
     # The ring timing assumed above
-    traffic = run.traffic
-    first_bits = {start: number for number, (start, _) in enumerate(traffic.frames)}
-    for first, cycle in writes:
-        taken = [access.cycle for access in traffic.accesses if access.frame == first_bits[first]]
-        if taken != [cycle]:
-            raise ValueError(f"fault: the write at ring cycle {first} takes effect at {taken}, not {cycle}")
-    for first, label, samples, expect in reads:
-        accesses = sorted((access for access in traffic.accesses if access.frame == first_bits[first]),
-                          key=lambda access: access.ring_edge)
-        if [access.cycle - 1 for access in accesses] != samples:
-            raise ValueError(f"fault: {label} reads cycles {[access.cycle - 1 for access in accesses]}, not {samples}")
-        for word, (mask, value) in expect.items():
-            got, _ = run.registers.read_word(accesses[word])
-            if got & mask != value:
-                raise ValueError(f"fault: {label}, word {word} reads {got:04x} in the model, expected {value:04x} under {mask:04x}")
+    check_ring_timing(run, "fault", writes, reads)
 
     # Windows from the specification, which the model must meet as well
     pads = run.result.pads
@@ -1564,16 +1579,14 @@ def clamp_run():
     def write(address, value, label):
         """A one-word write; returns the bench cycle that starts at the edge where it takes effect."""
         first, last = stream.send(ring.write_frame(0, address, [value]), label)
-        cycle = chip.clk_edge_after(stimulus, RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS, chip.WRITE_EDGES)
+        cycle = write_cycle(stimulus, last)
         writes.append((first, cycle))
         return cycle
 
     def read(address, count, label, expect):
         """A read; expect maps a word to (mask, value). Returns the bench cycle that each word reads."""
         first, _ = stream.send(ring.read_frame(0, address, count), label)
-        edge = first + 2 * ring.FIELD_BITS + 1
-        samples = [chip.clk_edge_after(stimulus, RING_OFFSET_PS + (edge + chip.HANDOFF_CLOCKS * k) * RING_PERIOD_PS,
-                                       chip.WRITE_EDGES) - 1 for k in range(count)]
+        samples = read_cycles(stimulus, first, count)
         reads.append((first, label, samples, expect))
         return samples
 
@@ -1610,21 +1623,7 @@ def clamp_run():
     run.model(end_cycle)
 
     # The ring timing assumed above
-    traffic = run.traffic
-    first_bits = {start: number for number, (start, _) in enumerate(traffic.frames)}
-    for first, cycle in writes:
-        taken = [access.cycle for access in traffic.accesses if access.frame == first_bits[first]]
-        if taken != [cycle]:
-            raise ValueError(f"clamp: the write at ring cycle {first} takes effect at {taken}, not {cycle}")
-    for first, label, samples, expect in reads:
-        accesses = sorted((access for access in traffic.accesses if access.frame == first_bits[first]),
-                          key=lambda access: access.ring_edge)
-        if [access.cycle - 1 for access in accesses] != samples:
-            raise ValueError(f"clamp: {label} reads cycles {[access.cycle - 1 for access in accesses]}, not {samples}")
-        for word, (mask, value) in expect.items():
-            got, _ = run.registers.read_word(accesses[word])
-            if got & mask != value:
-                raise ValueError(f"clamp: {label}, word {word} reads {got:04x} in the model, expected {value:04x} under {mask:04x}")
+    check_ring_timing(run, "clamp", writes, reads)
 
     # Audio from the table load on, so the pads carry the rail
     audio = run.live_periods()[0]

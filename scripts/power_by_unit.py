@@ -6,8 +6,6 @@ import collections
 import re
 import sys
 
-CORE_CLOCK_HZ = 140e6
-
 # Units whose copies are summed as one row
 COPIES = [
     (re.compile(r"g_lane\[\d+\]"), "g_lane[*]"),

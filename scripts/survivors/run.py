@@ -636,10 +636,6 @@ def mutate_command(netlist, cell_name, mode, pin=None, bit=None):
     return f"mutate -mode {mode} -module gate -cell {cell_name} -port \\{pin} -portbit {bit}"
 
 
-def pin_command(cell_name, mode, port):
-    return f"mutate -mode {mode} -module gate -cell {cell_name} -port \\{port} -portbit 0"
-
-
 def locate_pin(label, row, chip, unit, signoff, plan):
     """Find the cell whose input pin the report names, in the chip and in the unit."""
     found = signoff.mutant(row["number"])
@@ -659,7 +655,7 @@ def locate_pin(label, row, chip, unit, signoff, plan):
             fail(f"survivor {label}: pin {row['port']} of {cell_name} is not driven by {row['what']}")
     if chip.cells[row["cell"]]["type"] != unit.cells[unit_cell]["type"]:
         fail(f"survivor {label}: the unit's cell differs from the chip's in its type")
-    return row["cell"], unit_cell, pin_command(unit_cell, row["mode"], row["port"])
+    return row["cell"], unit_cell, mutate_command(unit, unit_cell, row["mode"], row["port"], 0)
 
 
 def resolve(netlist, cells, row, prefix, hint):
@@ -1283,7 +1279,7 @@ def main():
             cell = f"{entry['instance']}.{control['cell']}"
             if unit.cells.get(cell, {}).get("type") != unit.cells[unit_cell]["type"]:
                 fail(f"control {label}: the unit has no clock gate cell {cell}")
-            info["control"] = pin_command(cell, "const1", row["port"])
+            info["control"] = mutate_command(unit, cell, "const1", row["port"], 0)
             info["mutate"] = command + " -ctrl mutation_on 1 1"
             info["control"] += " -ctrl mutation_on 1 1"
         elif name == "store-reset":
