@@ -493,6 +493,16 @@ buffers and repairs.
      - 0
      - 2.580
      - 22-clock-gating.rst
+   * - 22b-1 clock gates in the front end, registers and edge generators, first try
+     - ebc61aa's RTL before commit 263b6f1 (development run)
+     - Stopped in the clock tree stage: the memory clock taps read a missing rise arrival as a number
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2.580
+     - 22-clock-gating.rst
    * - 22b clock gates in the front end, registers and edge generators
      - ebc61aa
      - GDS; whole sign-off

@@ -120,8 +120,9 @@ filter's own state flop being the worst at 58.1 ps (limit 150 ps).
 
 On this branch the power goal of 2.0 is met on run 22b's layout, not yet
 by a closing run: 55.96 mW against 60.75 mW. Its sign-off passed every check
-but the record of 1.0's figures, which the closing run of 2.0 writes anew,
-and the two open items. Open on 2.0: the mutant draw on the gated RTL
+but the record of 1.0's figures (three pending rows, until the closing run
+of 2.0 records them anew) and the two open items. Short excerpts of the
+sign-off reports of runs 21 and 22 are in `doc/excerpts/signoff-run21-22.txt`. Open on 2.0: the mutant draw on the gated RTL
 caught 24 of 30 (bar 26); a new chip run, `clamp`, catches the one real
 escape (clamp-clear), which brings it to 25 of 30, with four survivors
 proved by `scripts/survivors/run.py` and one argued but not proved
