@@ -41,6 +41,7 @@ UNITS = {
                  ["pwmc_clock_gate", "carrier", "rate_tracker", "hist_bank", "coef_bank", "bank_xbar",
                   "fir_lane", "asrc_sched", "asrc"], ["u_asrc.position_frac"]),
     "sched": ("survivor_sched", "sched.sv", ["pwmc_clock_gate", "asrc_sched"], []),
+    "rate": ("survivor_rate", "rate.sv", ["pwmc_clock_gate", "rate_tracker"], []),
     "regs": ("survivor_regs", "regs.sv", ["pwmc_clock_gate", "pwmc_sync", "reg_file"], []),
     "ring": ("survivor_ring", "ring.sv", ["pwmc_clock_gate", "pwmc_sync", "pwmc_reset_sync", "ring_if", "reg_file"],
              []),
@@ -54,6 +55,12 @@ UNITS = {
 CELL_UNITS = {"lane"}
 
 DESIGNS = {}
+
+# Rate tracker registers that the reciprocal lemma compares, beside the outputs
+RATE_STATE = ["age", "event_age", "primed", "history_count", "period", "period_carry", "offset", "error",
+              "limit_low", "limit_high", "limit_timeout", "remainder", "instant_age", "instant_base", "product",
+              "multiplier", "result_valid", "result_index", "result_fraction", "reciprocal", "job", "step",
+              "filter_pending", "filter_seeded", "instant_pending"]
 
 RING_CUTS = ["read_request", "commit", "notice_pending", "read_live", "length", "address", "word_out"]
 
@@ -86,6 +93,25 @@ SURVIVORS = {
              "clock, no latch and no macro left"),
             ("checked", "fact", "pos_frac reaches no register but its own and u_asrc.position_frac"),
             ("words", None, "so every unit sees the same values, and the chip runs the same, cycle by cycle"),
+        ],
+    },
+    "reciprocal-hold": {
+        "mutation": {"file": "rate_tracker.sv", "what": "u_core.u_rate_tracker.reciprocal[0]",
+                     "change": "stuck at 1", "text": "if (step == STEP_LIMITS) begin",
+                     "logic": "u_core.u_rate_tracker.reciprocal", "type": "$mux", "pin": "A", "bit": 0,
+                     "width": 20},
+        "unit": "rate", "instance": "u_rate_tracker", "units": ["rate"],
+        "control": {"pin": "B", "bit": 0, "mode": "const1",
+                    "text": "reciprocal[0] stuck at 1 on the load path of the same $mux"},
+        "argument": [
+            ("checked", "survivor", "the rate tracker equals the mutant at every output and in every register "
+             "but reciprocal[0], every input and reset free, both clock gate models in the miter. Bit 0 may "
+             "differ only while the tracker is unlocked and idle, while a seeded filter job waits with no "
+             "position job pending, or in the filter job's limits step, which reloads it"),
+            ("words", None, "the hold path is taken only at a seed, which finds the tracker unlocked and idle, and "
+             "the seeded filter job starts at the limits step in the next cycle, before any position job can "
+             "read the reciprocal. The wrapper brings out every output of the rate tracker, and every other "
+             "unit sees it only through them, so the chip runs the same"),
         ],
     },
     "pending-clear": {
@@ -169,15 +195,6 @@ SURVIVORS = {
 
 # Survivors known here that have no proof, each with the reason
 UNPROVED = {
-    "reciprocal-hold": {
-        "mutation": {"file": "rate_tracker.sv", "what": "u_core.u_rate_tracker.reciprocal[0]",
-                     "change": "stuck at 1", "text": "if (step == STEP_LIMITS) begin",
-                     "logic": "u_core.u_rate_tracker.reciprocal", "type": "$mux", "pin": "A", "bit": 0,
-                     "width": 20},
-        "reason": "equivalent by analysis but not proved here: the hold path is taken only at a seed, and the "
-                  "seeded filter job reloads the reciprocal before any position job reads it, yet property "
-                  "directed reachability on the rate tracker's miter does not close in 300 s",
-    },
     "clamp-clear": {
         "mutation": {"file": "reg_file.sv", "what": "u_core.u_reg_file.clamp_clear[5]", "change": "inverted",
                      "text": "~clamp_clear", "logic": "u_core.u_reg_file.clamp_seen", "type": "$not",
@@ -759,6 +776,12 @@ def store_check(folder, state, engine, limit, frames=0):
     return prove(folder, engine, limit, built, frames)
 
 
+def reciprocal_check(folder, mutation, engine, limit):
+    state = " ".join(f"w:u_rate_tracker.{name}" for name in RATE_STATE)
+    built = build_model(folder, "reciprocal_lemma.ys", limit, DESIGN=DESIGNS["rate"], MUTATE=mutation, STATE=state)
+    return prove(folder, engine, limit, built)
+
+
 def flush_check(folder, mutation, free, last, engine, limit):
     frames = 2 * last + 4
     built = build_model(folder, "flush.ys", limit, DESIGN=DESIGNS["edge"], MUTATE=mutation, FREE=free, LAST=last,
@@ -781,7 +804,7 @@ def bench_text(ports, clocks, inputs, cycles, stream_length):
     for name, port in ports.items():
         width = len(port["bits"])
         if port["direction"] == "input":
-            value = inputs.get(name, 0) if inputs.get(name) != "random" else 0
+            value = inputs.get(name, 0) if isinstance(inputs.get(name, 0), int) else 0
             lines.append(f"  reg [{width - 1}:0] in_{plain(name)} = {value};")
             connections.append(f".{escaped('in_' + name)}(in_{plain(name)})")
         else:
@@ -815,6 +838,9 @@ def bench_text(ports, clocks, inputs, cycles, stream_length):
             width = len(port["bits"])
             words = ", ".join(["$random(seed)"] * ((width + 31) // 32))
             lines.append(f"    in_{plain(name)} = {{{words}}};")
+        elif port["direction"] == "input" and isinstance(inputs.get(name), tuple):
+            # Pulse the input once every so many cycles
+            lines.append(f"    in_{plain(name)} = (cycle % {inputs[name][1]}) == {inputs[name][1] - 1};")
     lines += ["    cycle = cycle + 1;", "    if (cycle == 50)", "      in_rst_n = 1'b1;",
               f"    if (cycle == {cycles}) begin", f'      $display("EQUAL for {cycles} cycles");',
               "      $finish;", "    end", "  end"]
@@ -978,6 +1004,13 @@ def plan(name, run):
                 ["u_core.u_rate_tracker.pos_frac", "u_core.u_asrc.position_frac"]), 0),
             Check("control", "differs", lambda folder: miter_check(
                 folder, "position", info["control"], "async2sync", "bmc", 600, 200), 30),
+        ]
+    elif name == "reciprocal-hold":
+        checks = [
+            Check("survivor", "proved", lambda folder: reciprocal_check(folder, info["mutate"], "dprove", 300), 5),
+            Check("control", "differs", lambda folder: simulation_check(
+                folder, "rate", run.units["rate"].ports, info["control"], {"clk": (3571, 2000)},
+                {"carrier_count": "random", "rst_n": 1, "frame_event": ("every", 600)}, 6000, [], 300), 10),
         ]
     elif name == "pending-clear":
         checks = [
@@ -1252,7 +1285,7 @@ def main():
             chip_cell, unit_cell, command = locate(label, row, run.chip, unit, signoff, entry)
         info = {"mutate": command}
         control = entry["control"]
-        if name in ("predictor-compare", "fraction-hold"):
+        if name in ("predictor-compare", "fraction-hold", "reciprocal-hold"):
             info["control"] = mutate_command(unit, unit_cell, control["mode"], control["pin"], control["bit"])
         elif name == "pending-clear":
             prefix, leaf = entry["instance"], row["logic"].split(".")[-1]
