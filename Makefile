@@ -290,3 +290,9 @@ signoff-level:
 
 doc-pads: $(FINAL_DIR)/final.def
 	$(PAD_LIST) --out doc/pads.rst
+
+# Time from a fault at the pin to every PWM pad low, on the final layout and a sign-off run's parasitics
+.PHONY: fault-response
+fault-response: $(FINAL_DIR)/final.def
+	$(OWN_TOOLS) python3 scripts/fault_response.py --design $(FINAL_DIR)/final.def \
+	  --spef $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
