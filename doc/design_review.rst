@@ -175,7 +175,7 @@ earlier RTL.
      - Serious
      - A point with no rise arrival is no tap (commit 263b6f1).
      - Layouts of runs 22b and later reach GDS through the tree stage.
-     - passed in run 22b (not a closing run)
+     - passed in the closing run of 2.0 (run 23b)
    * - G2
      - A gate enable stuck at 1 changes power and no output, so such a
        mutant survives, and the gates add about 75 enables to the draw.
@@ -183,12 +183,13 @@ earlier RTL.
        had no proof for the three new survivors.
      - Moderate
      - Pending row and survivor proofs brought to the new draw: lane-gate
-       is proved, reciprocal-hold is argued but not proved, and
-       clamp-clear, a real escape, is caught by the new chip run
-       ``clamp``. A check in simulation that no gated edge follows a closed
-       enable was proposed and is not yet written.
+       and reciprocal-hold are proved (the latter by a lemma on the rate
+       tracker's miter, commit 312f35c), and clamp-clear, a real escape,
+       is caught by the new chip run ``clamp``. A check in simulation that
+       no gated edge follows a closed enable was proposed and is not
+       written.
      - Sign-off's mutant check; ``make survivor-proofs``; chip run ``clamp``.
-     - open: 25 of 30 (CI run of commit 559f6e1)
+     - open: 25 of 30 in the closing run (run 23b), every survivor proved
    * - G3
      - A unit bench that holds its reset low from time zero gives no reset
        edge, so a flop on a gated clock that never rises in reset stays
@@ -198,4 +199,4 @@ earlier RTL.
      - The unit benches assert their reset after time zero. The chip bench
        and the four-state bench already did.
      - Unit benches of the converter and the edge path.
-     - passed (unit benches; not a closing run)
+     - passed (unit benches of the closing run, run 23b)

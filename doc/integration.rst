@@ -224,6 +224,13 @@ timing views cover a core supply of 1.08 to 1.32 V and an IO supply of
 3.0 to 3.6 V (the kit's pad Liberty views at the three corners, typical
 1.2 V and 3.3 V).
 
+On the workload (eight channels at 192 kHz and -6 dBFS, every pad
+switching twice a carrier period) the chip draws 55.96 mW at the typical
+corner: 55.2 mW in the core and memories, 0.74 mW in the pad cells
+(release 2.0, sign-off's figure on the routed layout of run 23b). The
+static drop on the core grid is 0.36% at that power, with the supply pads as
+sources.
+
 .. list-table::
    :header-rows: 1
 

@@ -271,11 +271,12 @@ within ``10 T + d + t_co`` of the falling edge at the pin, where ``t_co`` is
 the PWM clock-to-out from the clk pad. This meets the 12 cycles (85.7 ns)
 asked for when ``d + t_co`` is at most ``2 T``, 14.28 ns. The port budgets
 alone do not promise that: they allow ``d`` up to 7.142 ns less the insertion
-delay and ``t_co`` up to 12 ns. The layout of release 1.1 meets it at
-the slow corner with ``d`` of 2.84 ns (4.88 ns from the pin to the first
-stage with its setup time, less 2.04 ns of clock insertion) and ``t_co`` of
-7.66 ns, 10.50 ns together, so every pad is low within 81.9 ns (11.5
-periods) of the falling edge. The FAULT bit is set at ``E10`` as well. ``irq_n``
+delay and ``t_co`` up to 12 ns. The layout of release 2.0 meets it at
+the slow corner with ``d`` of 2.78 ns (5.36 ns from the pin to the first
+stage with its setup time, less 2.58 ns of clock insertion) and ``t_co`` of
+8.09 ns, 10.87 ns together, so every pad is low within 82.3 ns (11.5
+periods) of the falling edge (``make fault-response`` on that layout's
+slow-corner parasitics). The FAULT bit is set at ``E10`` as well. ``irq_n``
 is a register one cycle behind STATUS, so it goes low at ``E11``, its
 clock-to-out later.
 

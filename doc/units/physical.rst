@@ -622,3 +622,33 @@ it, in both modes at all three corners, with parasitics extracted afresh.
 
 ``runs/17-closing-signoff.rst`` gives the checks one by one, DRC and LVS
 included.
+
+Release 2.0 (run 23b, commit ef8c9ad) lays out the fault filter with the
+rest of the chip and adds 75 clock gates. The floorplan, grid, pad ring
+and flow settings are those above. The tree builder balances the gated
+branches against the free ones only coarsely, so the skew doubled while
+every skew limit still passes.
+
+.. list-table:: Run 23b, release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack in ``clk``, slow corner, ``func``
+     - +0.515 ns; recovery passes
+   * - Worst hold slack, both modes
+     - +0.078 ns, fast corner
+   * - Clock latency and skew of ``clk``, slow corner
+     - 2.22 ns, 0.307 ns skew (sign-off's figures)
+   * - Latest port register against the mean
+     - 0.081 ns
+   * - Worst clock pin slew, typical corner
+     - 59.4 ps
+   * - Memory clock lead, slow corner, extracted
+     - 0.504 ns on average (the project's clock report)
+   * - Utilization with trees, hold cells and repairs
+     - 57.2%
+   * - Static drop, supply pads as sources
+     - 0.324% on VDD, 0.363% on VSS
+   * - Power, workload's steady window, typical corner
+     - 55.96 mW
