@@ -3,11 +3,181 @@ Release notes
 =============
 
 Each version below names files as its own commit holds them. You rebuild a
-version from that commit with ``make signoff``: version 1.2 from commit
-38fd716, as its closing run did. Since version 1.2 the fault filter is part of
-the sources, and the ECO's patches, design file and layout stage, its two
-sign-off configurations and the fill checks against 1.1 are gone from the
-branch that leads to version 2.0.
+version from that commit with ``make signoff``: version 2.0 from commit
+ef8c9ad and version 1.2 from commit 38fd716, as their closing runs did.
+Since version 2.0 the fault filter is part of the sources, and the ECO's
+patches, design file and layout stage, its two sign-off configurations and
+the fill checks against 1.1 are gone.
+
+Version 2.0
+===========
+
+Version 2.0 is the next revision of the chip. The fault filter of 1.1 is
+part of the sources, and the chip draws 55.96 mW on the workload at the
+typical corner, 21.7% less than 1.2's 71.47 mW, with the same pinout and
+outline and every target of the specification kept. You rebuild it from
+commit ef8c9ad with ``make signoff NUM_CORES=8``, as its closing run did
+(run 23b, ``runs/23-closing-signoff.rst``).
+
+What changed
+------------
+
+* The fault filter's RTL, model, cases, bench and documents are in the
+  sources. The filter is laid out with the rest of the chip, no longer added
+  by ECO to the 1.0 layout. The ECO's patches, layout stage and sign-off
+  configurations are gone.
+* 75 clock gates behind the project's gate wrapper, each on a register
+  group's own load enable, with ``scan_en`` as the test enable so that scan
+  shifts through every gated flop. Every register keeps its name, reset
+  value and pipeline position. With the 20 gates of 1.0, the netlist holds
+  95 (``runs/22-clock-gating.rst``).
+* A new chip run, ``clamp``, that holds the sticky clamp bits of STATUS and
+  their interrupt, and a proof of every survivor of the new mutant draw.
+* The core is fixed at the RTL freeze outline (3,346 sites by 425 rows), so
+  that a smaller netlist cannot change the die.
+* The vectors of the bench no longer depend on the numerical library: the
+  latency fit uses plain floating point in a fixed order, and the cases come
+  out byte-identical under every Python on the machine.
+
+Power by group
+--------------
+
+The causes came from sign-off's per-instance power on the baseline (run
+21b, the rolled-in RTL with 1.2's flow, 71.72 mW). A flop whose clock runs
+every cycle took about 6 uW even when its data never changed, and 2,951
+flops with outputs that change in fewer than 6% of the cycles took 16.0 mW
+together. They load through a multiplexer under an enable while their
+clock runs on. A gated flop takes 0.5 to 1.2 uW.
+
+.. list-table:: Sign-off power at the typical corner, mW
+   :header-rows: 1
+
+   * - Group
+     - Baseline (run 21b)
+     - 2.0 (run 23b)
+     - Cause of the change
+   * - Sequential
+     - 36.72
+     - 25.37
+     - Gated flops no longer clock while they hold their value
+   * - Clock tree
+     - 14.46
+     - 10.23
+     - The leaves behind a closed gate stop with their flops
+   * - Combinational
+     - 10.01
+     - 9.83
+     - The enable multiplexers are gone; the gates' own logic is small
+   * - Macros
+     - 9.79
+     - 9.79
+     - Unchanged: the banks are enabled only on real accesses (history two
+       cycles in three, coefficients one in three), which the filter needs
+   * - Pads
+     - 0.74
+     - 0.74
+     - Unchanged
+   * - Total
+     - 71.72
+     - 55.96
+     - 22.0% below the baseline, 21.7% below 1.2 (goal 60.75 mW)
+
+By unit, the rate tracker fell from 1.76 to 0.41 mW, the coefficient banks
+from 6.59 to 4.26, the edge generators from 2.14 to 0.18, the frame
+crossing from 0.92 to 0.06, and the lanes from 21.17 to 19.30 mW (run 22b,
+the same layout as run 23b). Internal power fell from 54.12 to 41.03 mW,
+switching from 17.59 to 14.92 mW; leakage stays at 0.013 mW. The gates
+went in two steps: 48 in the converter (run 22a, 62.52 mW) and 27 in the
+front end, register file and edge generators (run 22b, 55.96 mW). Only
+one attempt was needed. The other ideas that a reading of 1.2 suggested
+were judged from the breakdown: the memories' enables already follow real
+accesses, and the clock tree's share fell with the gates.
+
+How it was verified
+-------------------
+
+* The chip bench, unchanged from 1.1's, with its six runs, coverage 100% of
+  lines and branches, gate-level runs on both netlists, the four-state runs,
+  and equivalence of the synthesized and final netlists to the RTL.
+* The netlist of 1.2's RTL was proved equal to the gated RTL with
+  ``scan_en`` at 0, except for the banks' read data, whose argument rests
+  on the memory model and which a simulation compared with an ungated copy.
+* Mutants: 25 of 30 caught, 16 of 20 in the control draw. The five
+  survivors are proved to change no pin by ``scripts/survivors/run.py``.
+* The gates were reviewed as an architectural change (rows G1 to G3 of the
+  design review record).
+
+Verdict
+-------
+
+The closing run (run 23b) ended
+``SIGNOFF OPEN pwmc (not signed off): 28 passed; open: mutants, routing``.
+The release run on the same build (``signoff run signoff/pwmc.toml
+--release``) ended
+``SIGNOFF FAIL pwmc (not signed off): 28 passed; failed: mutants, routing``.
+The two failed items are the known misses below; every other check passed,
+the power goal, the kit's extra DRC rules (863 rules, no marker) and the
+record of the closing run's figures included.
+
+Known misses
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Mutants over all modules
+     - 25 of 30 caught, 26 needed
+     - The five survivors change no pin, and ``scripts/survivors/run.py``
+       proves each. Sign-off's own proof runs under a fixed 20 s CPU limit
+       that ``patience`` does not lengthen (a ``tool:`` row). Each clock
+       gate's enable stuck at 1 changes power only, so the gates add such
+       mutants to the draw.
+   * - Signal routing above Metal5
+     - 36 port nets on TopMetal2
+     - Sign-off counts the bond pads of the pad ring as routing, as in 1.0.
+
+Weaknesses
+----------
+
+* Clock skew at the slow corner rose from 0.141 to 0.307 ns: the tree
+  builder balances gated branches against free ones coarsely, and the
+  synchronizers of ``fault_n`` and ``mute_n`` sit behind a ``buf_1`` in the
+  tree. Every skew limit passes.
+* The six bench runs took 33.6 s in the closing run, within the plan's
+  40 s, but 46 to 53 s on a busier machine, because the ``clamp`` run loads
+  the whole table.
+* The fault response rests on the layout's delays: 82.3 ns (11.5 periods)
+  at the slow corner, against 81.9 ns in 1.1.
+* The weaknesses of 1.1 that concern the filter's behaviour stand.
+
+Figures
+-------
+
+.. list-table:: Closing run, run 23b
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, slow corner
+     - +0.515 ns
+   * - Hold, worst of both modes
+     - +0.078 ns
+   * - clk skew and latency, slow corner
+     - 0.307 ns, 2.22 ns
+   * - Port skew, clock pin slew at the typical corner
+     - 0.081 ns, 59.4 ps
+   * - Static drop
+     - 0.324% on VDD, 0.363% on VSS
+   * - Power in the workload's steady window
+     - 55.96 mW
+   * - Synthesized cells, placed cells, utilization
+     - 34,760, 48,301, 57.2%
+   * - Wire length
+     - 3.28 m
+
 
 Version 1.2
 ===========

@@ -513,3 +513,23 @@ buffers and repairs.
      - 0
      - 2.580
      - 22-clock-gating.rst
+   * - 23a first closing run of 2.0
+     - e16e97c
+     - GDS; make signoff (sign-off failed on three pending rows of the record that nothing failed under)
+     - +0.515
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 2.580
+     - 23-closing-signoff.rst
+   * - 23b closing run of 2.0 (release 2.0)
+     - ef8c9ad
+     - GDS; make signoff, SIGNOFF OPEN (mutants, routing)
+     - +0.515
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - 2.580
+     - 23-closing-signoff.rst
