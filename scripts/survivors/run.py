@@ -247,7 +247,10 @@ def run_tool(command, cwd, log, limit):
 def yosys(script, cwd, log, limit=600):
     with open(os.path.join(cwd, log.replace(".log", ".ys")), "w") as handle:
         handle.write(script)
-    return run_tool(["yosys", "-q", "-l", log, log.replace(".log", ".ys")], cwd, log + ".out", limit)
+    # Stop on a port met at the wrong width, as in a lemma's hand-cut bus after a register changes size.
+    # Yosys only warns, and the proof then fails at frame 0 on the bits left free, with no word of why.
+    return run_tool(["yosys", "-q", "-e", "Resizing cell port", "-l", log, log.replace(".log", ".ys")], cwd,
+                    log + ".out", limit)
 
 
 def template(name, **values):
