@@ -442,30 +442,54 @@ def write_cycle(stimulus, last):
     return chip.clk_edge_after(stimulus, RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS, chip.WRITE_EDGES)
 
 
-def read_cycles(stimulus, first, count):
-    """Bench cycle that each word of a read frame starting at ring cycle `first` reads."""
-    edge = first + 2 * ring.FIELD_BITS + 1
-    return [chip.clk_edge_after(stimulus, RING_OFFSET_PS + (edge + chip.HANDOFF_CLOCKS * k) * RING_PERIOD_PS,
-                                chip.WRITE_EDGES) - 1 for k in range(count)]
+class RingPort:
+    """One-word writes and reads of a run over the ring, held to the model's ring timing at the end."""
 
+    def __init__(self, run, send):
+        self.run = run
+        self.send = send
+        self.writes = []
+        self.reads = []
 
-def check_ring_timing(run, name, writes, reads):
-    """Hold the model to the write and read cycles that a run assumed, and to the values it expects."""
-    traffic = run.traffic
-    first_bits = {start: number for number, (start, _) in enumerate(traffic.frames)}
-    for first, cycle in writes:
-        taken = [access.cycle for access in traffic.accesses if access.frame == first_bits[first]]
-        if taken != [cycle]:
-            raise ValueError(f"{name}: the write at ring cycle {first} takes effect at {taken}, not {cycle}")
-    for first, label, samples, expect in reads:
-        accesses = sorted((access for access in traffic.accesses if access.frame == first_bits[first]),
-                          key=lambda access: access.ring_edge)
-        if [access.cycle - 1 for access in accesses] != samples:
-            raise ValueError(f"{name}: {label} reads cycles {[access.cycle - 1 for access in accesses]}, not {samples}")
-        for word, (mask, value) in expect.items():
-            got, _ = run.registers.read_word(accesses[word])
-            if got & mask != value:
-                raise ValueError(f"{name}: {label}, word {word} reads {got:04x} in the model, expected {value:04x} under {mask:04x}")
+    def at(self, cycle):
+        """Idle the line up to the ring edge at or after a bench cycle."""
+        stream = self.run.ring
+        stream.at(max(len(stream.bits), ring_cycle_at(self.run.cycle_time(cycle))))
+
+    def write(self, address, value, label):
+        """A one-word write; returns the bench cycle that starts at the edge where it takes effect."""
+        first, last = self.send(ring.write_frame(0, address, [value]), label)
+        cycle = write_cycle(self.run.stimulus, last)
+        self.writes.append((first, cycle))
+        return cycle
+
+    def read(self, address, count, label, expect):
+        """A read; expect maps a word to (mask, value). Returns the bench cycle that each word reads."""
+        first, _ = self.send(ring.read_frame(0, address, count), label)
+        edge = first + 2 * ring.FIELD_BITS + 1
+        samples = [chip.clk_edge_after(self.run.stimulus,
+                                       RING_OFFSET_PS + (edge + chip.HANDOFF_CLOCKS * k) * RING_PERIOD_PS,
+                                       chip.WRITE_EDGES) - 1 for k in range(count)]
+        self.reads.append((first, label, samples, expect))
+        return samples
+
+    def check(self, name):
+        """Hold the model to the write and read cycles assumed above, and to the values they expect."""
+        traffic = self.run.traffic
+        first_bits = {start: number for number, (start, _) in enumerate(traffic.frames)}
+        for first, cycle in self.writes:
+            taken = [access.cycle for access in traffic.accesses if access.frame == first_bits[first]]
+            if taken != [cycle]:
+                raise ValueError(f"{name}: the write at ring cycle {first} takes effect at {taken}, not {cycle}")
+        for first, label, samples, expect in self.reads:
+            accesses = sorted((access for access in traffic.accesses if access.frame == first_bits[first]),
+                              key=lambda access: access.ring_edge)
+            if [access.cycle - 1 for access in accesses] != samples:
+                raise ValueError(f"{name}: {label} reads cycles {[access.cycle - 1 for access in accesses]}, not {samples}")
+            for word, (mask, value) in expect.items():
+                got, _ = self.run.registers.read_word(accesses[word])
+                if got & mask != value:
+                    raise ValueError(f"{name}: {label}, word {word} reads {got:04x} in the model, expected {value:04x} under {mask:04x}")
 
 
 def load_table():
@@ -1245,8 +1269,6 @@ def fault_run():
     fault_windows = []
     mute_spans = []
     irq_low = []
-    reads = []
-    writes = []
     busy = False
 
     def now():
@@ -1287,10 +1309,6 @@ def fault_run():
     load = [ring.write_frame(0, ring.COEF_DATA, values[first:first + ring.MAX_WORDS], broadcast=True)
             for first in range(0, len(values), ring.MAX_WORDS)]
 
-    def ring_at(cycle):
-        """Idle the line up to the ring edge at or after a bench cycle."""
-        stream.at(max(len(stream.bits), ring_cycle_at(run.cycle_time(cycle))))
-
     def load_frames(count=1):
         nonlocal busy
         for _ in range(count):
@@ -1312,19 +1330,8 @@ def fault_run():
             busy = False
         return stream.send(bits, label)
 
-    def write(address, value, label):
-        """A one-word write; returns the bench cycle that starts at the edge where it takes effect."""
-        first, last = send(ring.write_frame(0, address, [value]), label)
-        cycle = write_cycle(stimulus, last)
-        writes.append((first, cycle))
-        return cycle
-
-    def read(address, count, label, expect):
-        """A read; expect maps a word to (mask, value). Returns the bench cycle that each word reads."""
-        first, _ = send(ring.read_frame(0, address, count), label)
-        samples = read_cycles(stimulus, first, count)
-        reads.append((first, label, samples, expect))
-        return samples
+    port = RingPort(run, send)
+    ring_at, write, read = port.at, port.write, port.read
 
     def clear_fault(label, since):
         """Clear FAULT, with irq_n low from the cycle after the filtered fault's first event until then."""
@@ -1510,7 +1517,7 @@ def fault_run():
     run.model(end_cycle)
 
     # The ring timing assumed above
-    check_ring_timing(run, "fault", writes, reads)
+    port.check("fault")
 
     # Windows from the specification, which the model must meet as well
     pads = run.result.pads
@@ -1569,26 +1576,8 @@ def clamp_run():
     stream = run.ring
     frame = FRAME_BCLKS * BCLK_PS[192000]
     notes = []
-    reads = []
-    writes = []
-
-    def ring_at(cycle):
-        """Idle the line up to the ring edge at or after a bench cycle."""
-        stream.at(max(len(stream.bits), ring_cycle_at(run.cycle_time(cycle))))
-
-    def write(address, value, label):
-        """A one-word write; returns the bench cycle that starts at the edge where it takes effect."""
-        first, last = stream.send(ring.write_frame(0, address, [value]), label)
-        cycle = write_cycle(stimulus, last)
-        writes.append((first, cycle))
-        return cycle
-
-    def read(address, count, label, expect):
-        """A read; expect maps a word to (mask, value). Returns the bench cycle that each word reads."""
-        first, _ = stream.send(ring.read_frame(0, address, count), label)
-        samples = read_cycles(stimulus, first, count)
-        reads.append((first, label, samples, expect))
-        return samples
+    port = RingPort(run, stream.send)
+    ring_at, write, read = port.at, port.write, port.read
 
     # Enable the interrupt on channel 5's clamp alone, then load the table
     stimulus.rst_n = [(0, 0), (RESET_RELEASE_PS, 1)]
@@ -1623,7 +1612,7 @@ def clamp_run():
     run.model(end_cycle)
 
     # The ring timing assumed above
-    check_ring_timing(run, "clamp", writes, reads)
+    port.check("clamp")
 
     # Audio from the table load on, so the pads carry the rail
     audio = run.live_periods()[0]
