@@ -1,7 +1,11 @@
 # Functional mode
 
 # Clocks
-create_clock -name clk -period 7.142 [get_ports clk]
+# The 160 MHz grade. The 140 MHz grade reads the same file through its own copy
+# of this period (the 140 MHz constraints), and every bound of one core period
+# below follows it.
+set core_period 6.25
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name bclk -period 40.69 [get_ports tdm_bclk]
 create_clock -name ring_clk -period 80.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
@@ -47,7 +51,9 @@ set_output_delay {*}$ring_at_pins -max 35.0 [get_ports ring_sdo]
 set_output_delay {*}$ring_at_pins -min 0.0 [get_ports ring_sdo]
 
 # PWM outputs on clk
-# The negative output delay leaves 12 ns from the clk pad to the PWM pads.
+# The negative output delay holds the clk pad to the PWM pads within the period
+# plus 4.858 ns: 11.108 ns at 6.25 ns and 12.0 ns at 7.142 ns, inside the
+# specification's 12 ns in both grades.
 set clk_at_pins [list -clock clk]
 set_output_delay {*}$clk_at_pins -max -4.858 [get_ports {pwm_a[*] pwm_b[*]}]
 set_output_delay {*}$clk_at_pins -min 0.0 [get_ports {pwm_a[*] pwm_b[*]}]
@@ -72,20 +78,38 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 # Asynchronous inputs
 # The reset, mute and fault pads are synchronized in the core. One core period
 # bounds each of them from the pad to its first flop, and hold does not apply.
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n mute_n fault_n}]
+if {!$test_controls_free} {
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n mute_n fault_n}]
+} else {
+  # With test_mode free, rst_n also reaches every flop's reset through the scan
+  # reset bypass, which only the scan mode uses, where the tester drives rst_n
+  # 10 ns into the 40 ns scan period. Bounded at the core period, that bypass was
+  # the flow's worst path (-0.85 ns at 7.142 ns) and drew chains of repair
+  # buffers onto the reset net, while sign-off never times it in this mode. The
+  # core period bounds rst_n only to the reset synchronizers, as in sign-off.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {mute_n fault_n}]
+  set reset_stages [get_cells -quiet -hierarchical {*_rst_sync/stage*}]
+  if {[llength $reset_stages] > 0} {
+    set_max_delay 30.0 -from [get_ports rst_n]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_stages
+  } else {
+    # Synthesis reads this file before the registers exist.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+  }
+}
 set_false_path -hold -from [get_ports {rst_n mute_n fault_n}]
 
 # Crossings between clk, bclk and ring_clk
 # Each crossing is a held word with a synchronized toggle, or a reset into a
 # synchronizer. One core period bounds the skew between word and toggle, and
 # hold does not apply between asynchronous clocks.
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks bclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks bclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks bclk] -to [get_clocks clk]
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks bclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks bclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks bclk]
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Free test controls in the flow
