@@ -39,6 +39,9 @@ FOURSTATE_CYCLES ?= 6000
 FOURSTATE_BROKEN ?= tests/cases/fourstate_ring_sdo_no_reset.patch
 FOURSTATE_SIM = timeout 900 $(SIMULATOR) -f $(1) -DFUNCTIONAL -nospecify --top fourstate_tb +cycles=$(FOURSTATE_CYCLES)
 
+# Chip bench runs on the cell models in four states, for the gate-enable check
+GATE_SIM = $(SIMULATOR) -DFUNCTIONAL -nospecify --top pwmc_tb
+
 .PHONY: fourstate fourstate-broken
 
 $(FOURSTATE_DIR)/chip.f: design.json tb/run_bench.py
