@@ -100,6 +100,22 @@ own-checks-selftest: fourstate-broken
 	python3 scripts/routing_layers.py --def $(OWN_DEF) --self-test
 	@echo "own-checks-selftest: every check failed on its bad input"
 
+# Clock gate enables in the chip runs, in two and in four states
+GATE_ENABLE_DIR ?= build/gate_enable
+GATE_ENABLE_RUNS ?=
+GATE_ENABLE = PWMC_VERILATOR="$(SIM_VERILATE)" PWMC_SIM="$(GATE_SIM)" python3 tests/gate_enable/run.py --out $(GATE_ENABLE_DIR) \
+  $(if $(GATE_ENABLE_RUNS),--runs $(GATE_ENABLE_RUNS))
+
+.PHONY: gate-enable gate-enable-selftest
+gate-enable:
+	$(GATE_ENABLE) --states 2
+	$(GATE_ENABLE) --states 4
+
+# The check on a gate enable stuck at the cell and on a latch open in the wrong phase, where it must fail
+gate-enable-selftest:
+	$(GATE_ENABLE) --states 2 --self-test
+	$(GATE_ENABLE) --states 4 --self-test
+
 # Hand-off views
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= $(VIEWS_DIR)/work
