@@ -42,8 +42,9 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
 }
 read_rtl -ignore_assertions {*}$rtl_files
 
-# Read the flow's constraints, with the test controls free
+# Read the flow's constraints, with the test controls free, before the registers are mapped
 set ::env(PWMC_TEST_CONTROLS) free
+set ::env(PWMC_SYNTHESIS) 1
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Keep the pads and the instantiated clock cells
