@@ -1,9 +1,9 @@
 # Functional mode
 
 # Clocks
-# The 160 MHz grade. The 140 MHz grade reads the same file through its own copy
-# of this period (the 140 MHz constraints), and every bound of one core period
-# below follows it.
+# The core period is 6.25 ns in the 160 MHz grade and 7.142 ns in the 140 MHz
+# grade, whose constraints are a generated copy of these. Every bound of one
+# core period below follows it.
 set core_period 6.25
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name bclk -period 40.69 [get_ports tdm_bclk]
@@ -62,7 +62,8 @@ set_output_delay {*}$clk_at_pins -min 0.0 [get_ports {pwm_a[*] pwm_b[*]}]
 set_output_delay {*}$clk_at_pins -max 0.0 [get_ports irq_n]
 set_output_delay {*}$clk_at_pins -min 0.0 [get_ports irq_n]
 # The host takes irq_n as a level at any time, and its 4 mA pad alone needs
-# more than a core period into the board load. Two core periods bound it.
+# more than a core period into the board load. It keeps 14.284 ns in both
+# grades, two core periods of the 140 MHz grade.
 set_max_delay 14.284 -to [get_ports irq_n]
 
 # Scan ports on clk
@@ -78,24 +79,23 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 # Asynchronous inputs
 # The reset, mute and fault pads are synchronized in the core. One core period
 # bounds each of them from the pad to its first flop, and hold does not apply.
-if {!$test_controls_free} {
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n mute_n fault_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {mute_n fault_n}]
+# rst_n also reaches every flop's reset through the scan reset bypass, whose
+# mux inputs lie beside the synchronizers. Its bound ends at the reset pins of
+# the eight synchronizer stages, so that the flow, where test_mode is free,
+# repairs the same paths that this mode times. Synthesis reads this file before
+# the stages are mapped, and bounds every path from rst_n instead.
+set reset_stage_pins [get_pins -quiet -hierarchical {*_rst_sync/stage*/RESET_B}]
+if {[llength $reset_stage_pins] == 8} {
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_stage_pins
+} elseif {[info exists ::env(PWMC_SYNTHESIS)]} {
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 } else {
-  # With test_mode free, rst_n also reaches every flop's reset through the scan
-  # reset bypass, which only the scan mode uses, where the tester drives rst_n
-  # 10 ns into the 40 ns scan period. Bounded at the core period, that bypass was
-  # the flow's worst path (-0.85 ns at 7.142 ns) and drew chains of repair
-  # buffers onto the reset net, while sign-off never times it in this mode. The
-  # core period bounds rst_n only to the reset synchronizers, as in sign-off.
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports {mute_n fault_n}]
-  set reset_stages [get_cells -quiet -hierarchical {*_rst_sync/stage*}]
-  if {[llength $reset_stages] > 0} {
-    set_max_delay 30.0 -from [get_ports rst_n]
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_stages
-  } else {
-    # Synthesis reads this file before the registers exist.
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-  }
+  error "func.sdc: [llength $reset_stage_pins] reset pins of reset synchronizer stages found, expected 8"
+}
+if {$test_controls_free} {
+  # The scan mode gives the bypass 30 ns, its 40 ns period less the tester's 10.
+  set_max_delay 30.0 -from [get_ports rst_n]
 }
 set_false_path -hold -from [get_ports {rst_n mute_n fault_n}]
 

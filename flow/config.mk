@@ -124,9 +124,9 @@ export RESET_INPUT_BUFFER = sg13g2_buf_16
 # given: at 100 um the tree grew to 38 levels and 1.6 ns of skew.
 export CTS_CLUSTER_SIZE = 8
 # The memories are clocked this much ahead of their bank registers, through one buffer each.
-# The read hop from the macro clock to the bank data binds (+0.90 ns at 7.142 ns with a
-# 0.5 ns lead, about +0.01 ns at 6.25 ns), while the hop into the macro inputs has over
-# 5 ns to spare, so the lead grew from 0.5 to 0.7 ns for the 160 MHz grade.
+# The read hop from the macro clock to the bank data binds: +0.015 ns at 6.25 ns on release
+# 2.0's layout, with a 0.5 ns lead. Setup into the macro inputs has 2.8 ns or more, so the
+# target lead grew to 0.7 ns. The tree reaches 0.46 to 0.70 ns of it at the slow corner.
 export MEMORY_CLOCK_LEAD = 0.7
 export MEMORY_CLOCK_BUFFER = sg13g2_buf_4
 export MEMORY_PIN_BUFFER = sg13g2_buf_4
