@@ -25,7 +25,8 @@ each other, so you can derive them from different sources.
      - Registers
    * - ``clk``
      - ``clk``, north 9
-     - 140 MHz (7.142 ns) in operation, 25 MHz (40 ns) in test mode
+     - 160 MHz (6.25 ns) or 140 MHz (7.142 ns) in operation, by speed
+       grade, 25 MHz (40 ns) in test mode
      - The core and the register file
    * - ``bclk``
      - ``tdm_bclk``, west 10
@@ -40,6 +41,49 @@ Every clock is timed with 0.2 ns of setup uncertainty, 0.05 ns of hold
 uncertainty and 5% on-chip variation. In test mode the clock muxes
 ``u_bclk_mux`` and ``u_rclk_mux`` put the ``clk`` pad on the receiver and
 ring registers, so ``tdm_bclk`` and ``ring_clk`` are not used there.
+
+Speed grades
+------------
+
+The same die is signed off for ``clk`` at 160 MHz and at 140 MHz, with the
+same pinout, package, outline and function. Each grade has its own
+functional constraints, which differ only in the ``clk`` period, so time the
+chip with the constraints of the grade that you run. Every budget in
+absolute time is the same in both grades. Two figures are counted in core
+cycles and move with the clock by design: the PWM carrier and the times of
+the fault filter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 160 MHz grade
+     - 140 MHz grade
+   * - ``clk`` period
+     - 6.25 ns
+     - 7.142 ns
+   * - PWM carrier, ``clk`` / 384
+     - 416.67 kHz
+     - 364.583 kHz
+   * - ``fault_n`` low pulse that never acts
+     - up to 42.75 ns
+     - up to 48.99 ns
+   * - ``fault_n`` low pulse that always acts
+     - 51.0 ns or longer
+     - 58.14 ns or longer
+   * - Fault at the pin to every PWM pad low, 12 ``clk`` periods
+     - 75.0 ns
+     - 85.7 ns
+   * - PWM clock-to-out from the ``clk`` pad
+     - 11.108 ns
+     - 12 ns
+   * - ``irq_n`` from the ``clk`` pad
+     - 14.284 ns
+     - 14.284 ns
+
+In the car, switching couples low pulses of up to 40 ns onto ``fault_n``.
+Such pulses never act in either grade, with at least 2.75 ns to spare at
+160 MHz and 8.99 ns at 140 MHz.
 
 Resets
 ======
@@ -116,13 +160,14 @@ Asynchronous inputs
 ===================
 
 ``rst_n``, ``mute_n`` and ``fault_n`` may change at any time. Each is
-bounded to one core period (7.142 ns) from its pad to the first flop of its
-synchronizer, and no hold applies. ``mute_n`` and ``fault_n`` pass two-flop
-synchronizers on ``clk``, which read as asserted while the core is in
-reset. ``fault_n`` then passes a glitch filter that ignores low pulses of
-6 clk periods (42.9 ns) or shorter and acts on every pulse of 9 periods
-(64.3 ns) or longer. The fault filter section of the specification gives
-the exact bounds.
+bounded to one core period (6.25 ns or 7.142 ns, by grade) from its pad to
+the first flop of its synchronizer, and no hold applies. ``mute_n`` and
+``fault_n`` pass two-flop synchronizers on ``clk``, which read as asserted
+while the core is in reset. ``fault_n`` then passes a glitch filter that
+ignores low pulses of 6 clk periods or shorter and acts on every pulse of 9
+periods or longer (37.5 ns and 56.25 ns at 160 MHz, 42.9 ns and 64.3 ns at
+140 MHz). The exact bounds are given in the speed grades table above and
+derived in the fault filter section of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -173,12 +218,13 @@ clock-to-out beyond what sign-off has proved.
        (output delay 0 ns min, 35 ns max).
    * - ``pwm_a[7:0]``, ``pwm_b[7:0]``
      - Rising edge of ``clk``
-     - Change no earlier than the edge and at most 12 ns after it (output
-       delay 0 ns min, -4.858 ns max).
+     - Change no earlier than the edge and at most the period plus
+       4.858 ns after it, 11.108 ns at 160 MHz and 12 ns at 140 MHz (output
+       delay 0 ns min, -4.858 ns max in both grades).
    * - ``irq_n``
      - ``clk``
-     - A level, at most two core periods (14.284 ns) from the ``clk`` edge
-       to the pin. The host takes it at any time.
+     - A level, at most 14.284 ns from the ``clk`` edge to the pin in both
+       grades (two core periods at 140 MHz). The host takes it at any time.
 
 ``irq_n``, ``ring_sdo`` and the scan outputs are 4 mA push-pull drivers,
 and the PWM pads are 16 mA drivers. Because ``irq_n`` is push-pull, you must
@@ -226,10 +272,10 @@ timing views cover a core supply of 1.08 to 1.32 V and an IO supply of
 
 On the workload (eight channels at 192 kHz and -6 dBFS, every pad
 switching twice a carrier period) the chip draws 55.96 mW at the typical
-corner: 55.2 mW in the core and memories, 0.74 mW in the pad cells
-(release 2.0, sign-off's figure on the routed layout of run 23b). The
-static drop on the core grid is 0.36% at that power, with the supply pads as
-sources.
+corner with ``clk`` at 140 MHz: 55.2 mW in the core and memories, 0.74 mW in
+the pad cells (release 2.0, sign-off's figure on the routed layout of run
+23b). The static drop on the core grid is 0.36% at that power, with the
+supply pads as sources. The 160 MHz grade has not been measured yet.
 
 .. list-table::
    :header-rows: 1

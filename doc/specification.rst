@@ -4,12 +4,13 @@ Chegutu-PWMC design specification
 
 Chegutu-PWMC is an eight-channel, naturally sampled PWM controller for
 automotive class-D amplifiers. It receives TDM audio from the head unit's
-DSP, converts every channel to the time base of a 364.583 kHz triangle
-carrier, finds where each channel's signal crosses the carrier, and drives
-sixteen PWM pads, two for each external full bridge (BD modulation). The
-chip is built in IHP SG13G2 as one flat sign-off level, ``pwmc``, with the
+DSP, converts every channel to the time base of a triangle carrier at
+1/384 of the core clock, finds where each channel's signal crosses the
+carrier, and drives sixteen PWM pads, two for each external full bridge (BD
+modulation). The chip is built in IHP SG13G2 as one flat sign-off level, ``pwmc``, with the
 top module ``pwmc_chip`` (pad ring and core) and the core module
-``pwmc_core``. The core clock ``clk`` runs at 140 MHz.
+``pwmc_core``. The core clock ``clk`` runs at 160 MHz or 140 MHz, by speed
+grade, on the same layout.
 
 This document is the specification from which the RTL, the reference model
 in ``model/`` and the testbench are written. Ports and registers are listed
@@ -84,8 +85,8 @@ Carrier and output instants
 ``carrier_count`` is reset to 0 by the core reset, counts up by one in
 every clk cycle and wraps from 383 to 0. All clk units are scheduled on it.
 An output instant lies at every trough (count 0, even instants) and every
-peak (count 192, odd instants), so each channel has 768 instants per
-millisecond, twice the carrier rate.
+peak (count 192, odd instants), so each channel has two instants per
+carrier period.
 
 The schedule of one instant, in carrier counts from the instant, is:
 
@@ -121,7 +122,8 @@ Clocks
      - Period
    * - ``clk``
      - ``clk``
-     - 7.142 ns (140 MHz) in ``func``, 40 ns (25 MHz) in ``scan``
+     - 6.25 ns (160 MHz) or 7.142 ns (140 MHz) in ``func``, by speed
+       grade, 40 ns (25 MHz) in ``scan``
    * - ``bclk``
      - ``tdm_bclk``
      - 40.69 ns (24.576 MHz) at most
@@ -136,6 +138,55 @@ by the ``clk`` pad, so every flop shifts at 25 MHz on one clock. Clock gates
 ``scan_en``. They stop idle lanes and the solver, and every register group
 of eight bits or more that loads under an enable, by that enable, so that
 a register that holds its value takes no clock edge.
+
+Speed grades
+============
+
+The same layout is signed off at two ``clk`` periods in ``func``. Die,
+pinout, outline and function are the same in both grades, and each grade
+has its own functional constraints, which differ only in the period. Every
+target given in absolute time stays as it is in both grades. Two figures are
+counted in core cycles and therefore move with the clock by design: the
+carrier frequency and the times of the fault filter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 160 MHz grade
+     - 140 MHz grade
+   * - ``clk`` period ``T``
+     - 6.25 ns
+     - 7.142 ns
+   * - Carrier, ``clk`` / 384
+     - 416.67 kHz
+     - 364.583 kHz
+   * - Low pulse of ``fault_n`` that never acts (7T less the window)
+     - up to 42.75 ns
+     - up to 48.99 ns
+   * - Margin over the coupled pulses of up to 40 ns
+     - 2.75 ns
+     - 8.99 ns
+   * - Low pulse of ``fault_n`` that always acts (8T plus the window)
+     - 51.0 ns or longer
+     - 58.14 ns or longer
+   * - Fault response, 12 core cycles
+     - 75.0 ns
+     - 85.7 ns
+   * - PWM clock-to-out held by the constraints, ``T`` + 4.858 ns
+     - 11.108 ns
+     - 12.0 ns
+   * - ``irq_n`` from the ``clk`` pad
+     - 14.284 ns
+     - 14.284 ns
+
+The filter's bounds take the window at its upper bound of 1 ns (see the
+fault filter section), so the margins are the least that each grade has.
+The PWM outputs keep their output delay of -4.858 ns in both grades, which
+holds the clock-to-out 0.892 ns inside the 12 ns target at 160 MHz and
+exactly at it at 140 MHz. ``irq_n`` keeps its bound of 14.284 ns, two core
+periods only at 140 MHz, because its 4 mA pad alone takes about 8.6 ns into
+10 pF at the slow corner.
 
 Resets
 ======
@@ -237,29 +288,41 @@ the first synchronizer stage at
 can take part only if it falls inside the pulse widened by the first
 stage's setup and hold window and by the difference between the input
 pad's rise and fall delays, together well under 1 ns. Edges come once every
-period ``T`` of 7.142 ns, so:
+clk period ``T``, so:
 
 .. list-table::
    :header-rows: 1
 
    * - Low pulse at the pin
+     - At 160 MHz
+     - At 140 MHz
      - Edges that sample it low
      - Pads, FAULT and ``irq_n``
-   * - 6 periods (42.9 ns) or shorter
+   * - 6 periods or shorter
+     - 37.5 ns
+     - 42.9 ns
      - 6 or 7 at most
      - Never change
-   * - 7 periods (50.0 ns)
+   * - 7 periods
+     - 43.75 ns
+     - 50.0 ns
      - 7, or 8 when a clk edge falls inside both windows
      - Changed only in that case
-   * - 8 periods (57.1 ns)
+   * - 8 periods
+     - 50.0 ns
+     - 57.1 ns
      - 8 or 9, or 7 when a clk edge falls inside one window
      - Changed unless only 7 edges sample it
-   * - 9 periods (64.3 ns) or longer
+   * - 9 periods or longer
+     - 56.25 ns
+     - 64.3 ns
      - 8 or more
      - Always changed
 
 In general a pulse up to 7T less the window never acts and a pulse of 8T
-plus the window always acts.
+plus the window always acts. The speed grades section gives both bounds of
+each grade in ns. Note that at 160 MHz a coupled pulse of 40 ns is longer
+than 6 periods, so only the bound of 7T less the window keeps it out.
 
 For a pulse that acts, let ``E1`` be the first clk edge that samples the
 low. The filtered fault rises in the cycle after ``E9``, the sixteen pad
@@ -268,17 +331,20 @@ that. ``E1`` comes at most one period plus ``d`` after the falling edge,
 where ``d`` is the pin's delay to the first stage, plus its setup time,
 less the clock insertion delay at that stage. Every pad is therefore low
 within ``10 T + d + t_co`` of the falling edge at the pin, where ``t_co`` is
-the PWM clock-to-out from the clk pad. This meets the 12 cycles (85.7 ns)
-asked for when ``d + t_co`` is at most ``2 T``, 14.28 ns. The port budgets
-alone do not promise that: they allow ``d`` up to 7.142 ns less the insertion
-delay and ``t_co`` up to 12 ns. The layout of release 2.0 meets it at
-the slow corner with ``d`` of 2.78 ns (5.36 ns from the pin to the first
-stage with its setup time, less 2.58 ns of clock insertion) and ``t_co`` of
-8.09 ns, 10.87 ns together, so every pad is low within 82.3 ns (11.5
-periods) of the falling edge (``make fault-response`` on that layout's
-slow-corner parasitics). The FAULT bit is set at ``E10`` as well. ``irq_n``
-is a register one cycle behind STATUS, so it goes low at ``E11``, its
-clock-to-out later.
+the PWM clock-to-out from the clk pad. This meets the 12 cycles asked for
+when ``d + t_co`` is at most ``2 T``, 12.5 ns at 160 MHz and 14.28 ns at
+140 MHz. The port budgets alone do not promise that: they allow ``d`` up to
+one period less the insertion delay and ``t_co`` up to ``T`` + 4.858 ns. At
+140 MHz the layout of release 2.0 meets it at the slow corner with ``d`` of
+2.78 ns (5.36 ns from the pin to the first stage with its setup time, less
+2.58 ns of clock insertion) and ``t_co`` of 8.09 ns, 10.87 ns together, so
+every pad is low within 82.3 ns (11.5 periods) of the falling edge
+(``make fault-response`` on that layout's slow-corner parasitics). The same
+``d + t_co`` gives 73.4 ns (11.74 periods) at 6.25 ns, against 75.0 ns.
+``make fault-response`` reports the bound at the period of each grade's
+constraints, and stops on constraints whose clk period it cannot read
+exactly. The FAULT bit is set at ``E10`` as well. ``irq_n`` is a register
+one cycle behind STATUS, so it goes low at ``E11``, its clock-to-out later.
 
 A release is filtered the same way. The filtered fault falls in the eighth
 consecutive cycle in which the synchronized pin is high, and the pads follow

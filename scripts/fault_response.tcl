@@ -11,6 +11,7 @@ foreach lib $::env(REPORT_LIBS) {
 foreach sdc $::env(REPORT_SDC) {
   read_sdc $sdc
 }
+puts "fault_response: clk period [get_property [get_clocks clk] period]"
 set_propagated_clock [all_clocks]
 read_spef $::env(REPORT_SPEF)
 puts "fault_response: parasitics from $::env(REPORT_SPEF)"
