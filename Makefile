@@ -8,14 +8,17 @@ include flow/flow.mk
 
 export PWMC_SIM ?= $(SIMULATOR)
 CONFIG := signoff/pwmc.toml
+CONFIG_140 := signoff/pwmc_140.toml
 UNITS := frontend asrc edge_path control
 
-.PHONY: help unit $(addprefix unit-,$(UNITS)) cases function equivalence-placed early-placed cases-current ci
+.PHONY: help unit $(addprefix unit-,$(UNITS)) cases function equivalence-placed early-placed cases-current \
+  cases-spoiled grade-sdc grade-sdc-current ci
 
 help:
 	@echo "make unit      unit benches of the four unit groups"
 	@echo "make cases     regenerate the bench's expected vectors"
-	@echo "make function  sign-off's function checks (lock, design, bench, mutants)"
+	@echo "make function  sign-off's function checks (lock, design, bench, mutants) of both grades"
+	@echo "make grade-sdc regenerate the 140 MHz grade's constraints from constraints/func.sdc"
 	@echo "make ci        everything CI runs"
 	@echo "make signoff   every level from a clean checkout to GDS, then the whole sign-off"
 
@@ -29,9 +32,12 @@ $(addprefix unit-,$(UNITS)): unit-%:
 cases:
 	python3 model/gen_cases.py
 
-# Function checks on the RTL
+# Function checks on the RTL, for each grade
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	status=0; \
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function || status=1; \
+	signoff run $(CONFIG_140) --only lock,design,bench,mutants --out build/signoff/function_140 || status=1; \
+	exit $$status
 
 
 # Equivalence of the last netlist of the placement flow
@@ -47,8 +53,24 @@ cases-current:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
+# The 160 MHz cases with one expectation spoiled, each of which the bench must fail
+SPOIL_WORK ?= build/spoil_cases
+cases-spoiled:
+	python3 scripts/spoil_cases.py --work $(SPOIL_WORK)
+
+# Constraints of the 140 MHz grade, a copy of constraints/func.sdc at its period
+GRADE_SDC ?= constraints/func_140.sdc
+grade-sdc:
+	python3 scripts/grade_sdc.py --out $(GRADE_SDC)
+
+# The committed copy is current, after the check is seen to fail on a stale one
+grade-sdc-current:
+	python3 scripts/grade_sdc.py --self-test
+	python3 scripts/grade_sdc.py --check --out $(GRADE_SDC)
+
 # Everything CI runs
-ci: function cases-current synth place-global check-floorplan equivalence-placed early-placed
+ci: function cases-current cases-spoiled grade-sdc-current gate-enable gate-enable-selftest synth place-global \
+  check-floorplan equivalence-placed early-placed
 	@echo "ci: all steps passed"
 
 # Own checks beside sign-off
@@ -206,11 +228,14 @@ views-selftest:
 	@echo "views-selftest: every check failed on its bad input"
 
 # Whole sign-off from a clean checkout: the layout to GDS with its hand-off views,
-# the sign-off command and the project's own checks on the final layout, the
-# equivalence of the final netlist, the unit benches, the survivor proofs, the
-# density report and the kit's extra DRC rules
+# the sign-off command of each grade and the project's own checks on the final
+# layout, the equivalence of the final netlist, the unit benches, the survivor
+# proofs, the density report and the kit's extra DRC rules
 SIGNOFF_OUT ?= build/signoff/pwmc
 SIGNOFF_STATUS = $(SIGNOFF_OUT).status
+SIGNOFF_OUT_140 ?= build/signoff/pwmc_140
+SIGNOFF_STATUS_140 = $(SIGNOFF_OUT_140).status
+SIGNOFF_JOBS_140 ?= 4
 FINAL_CHECKS = OWN_DB=$(FINAL_DIR)/final.def OWN_DEF=$(FINAL_DIR)/final.def OWN_NETLIST=$(FINAL_DIR)/final.v \
   OWN_CHAINS=$(PNR_DIR)/scan_chains.txt \
   OWN_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef OWN_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
@@ -223,23 +248,26 @@ PAD_LIST = python3 flow/pad_list.py --def $(FINAL_DIR)/final.def --source "$(PAD
 PAD_SOURCE ?= the final layout of commit $(shell git rev-parse --short HEAD)
 
 # Results of the steps besides the command, each an exit status
-SIGNOFF_STEPS = equivalence unit survivors density extra
+SIGNOFF_STEPS = equivalence unit gates survivors density extra
 
-.PHONY: signoff signoff-level doc-pads
-signoff: synth final
+.PHONY: signoff signoff-level signoff-level-140 doc-pads
+signoff: grade-sdc-current synth final
 	$(MAKE) --no-print-directory extra-rules-start EXTRA_NAME=pwmc_extra
 	$(MAKE) --no-print-directory views
 	-$(MAKE) --no-print-directory fill-reports; echo $$? > build/signoff/pwmc.density
-	-$(MAKE) --no-print-directory signoff-level SIGNOFF_JOBS=11
+	-$(MAKE) --no-print-directory -j 2 signoff-level signoff-level-140 SIGNOFF_JOBS=6 SIGNOFF_JOBS_140=5
 	-$(MAKE) --no-print-directory survivor-proofs; echo $$? > build/signoff/pwmc.survivors
 	-$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FINAL_DIR)/final.v; \
 	  echo $$? > build/signoff/pwmc.equivalence
 	-$(MAKE) --no-print-directory unit; echo $$? > build/signoff/pwmc.unit
+	-$(MAKE) --no-print-directory gate-enable gate-enable-selftest; echo $$? > build/signoff/pwmc.gates
 	-$(MAKE) --no-print-directory extra-rules-wait EXTRA_NAME=pwmc_extra; echo $$? > build/signoff/pwmc.extra
 	@for step in $(SIGNOFF_STEPS); do echo "signoff: $$step $$(cat build/signoff/pwmc.$$step)"; done
-	@echo "signoff: $(SIGNOFF_OUT): $$(cat $(SIGNOFF_STATUS))"
+	@echo "signoff: $(SIGNOFF_OUT) (160 MHz): $$(cat $(SIGNOFF_STATUS))"
+	@echo "signoff: $(SIGNOFF_OUT_140) (140 MHz): $$(cat $(SIGNOFF_STATUS_140))"
 	@grep -qx 'command 0, own checks 0, self-tests 0' $(SIGNOFF_STATUS)
-	@test "$$(for step in $(SIGNOFF_STEPS); do cat build/signoff/pwmc.$$step; done | tr -d '\n')" = 00000
+	@grep -qx 'command 0' $(SIGNOFF_STATUS_140)
+	@test "$$(for step in $(SIGNOFF_STEPS); do cat build/signoff/pwmc.$$step; done | tr -d '\n')" = 000000
 
 # The kit's extra DRC rules, beside the rest of the sign-off
 # It runs in the background from the moment the GDS exists, with a pinned number
@@ -283,13 +311,14 @@ fill-reports:
 	  --json build/signoff/pwmc-density.json > build/signoff/pwmc-density.txt
 	cat build/signoff/pwmc-density.txt
 
-# Proofs of the mutant survivors, on sign-off's mutant report
+# Proofs of the mutant survivors, on sign-off's mutant report of the 140 MHz grade
+# Its runs are those of release 2.0, so it leaves the survivors that the proofs know.
 .PHONY: survivor-proofs
 survivor-proofs:
-	python3 scripts/survivors/run.py --report build/signoff/pwmc/mutants --work build/survivors
+	python3 scripts/survivors/run.py --report $(SIGNOFF_OUT_140)/mutants --work build/survivors
 
 # One level: the command, then every own check and its self-test on the level's layout
-# make signoff gives the command 11 cores, since the extra rules hold four more beside it.
+# make signoff gives the two grades 6 and 5 cores, since the extra rules hold four more beside them.
 SIGNOFF_JOBS ?= 12
 signoff-level:
 	mkdir -p build/signoff
@@ -304,11 +333,38 @@ signoff-level:
 	  > $(SIGNOFF_STATUS)
 	@echo "signoff: $(CONFIG): $$(cat $(SIGNOFF_STATUS))"
 
+# The 140 MHz grade on the same layout: the command alone, with its own constraints and runs
+# The own checks hold the layout, its views and its currents, which the 160 MHz
+# level checks at the shorter period and the higher power. The two commands run
+# side by side, sharing the cores that the extra rules leave.
+signoff-level-140:
+	mkdir -p build/signoff
+	-signoff run $(CONFIG_140) -j $(SIGNOFF_JOBS_140) --record --out $(SIGNOFF_OUT_140); echo $$? > $(SIGNOFF_OUT_140).command
+	echo "command $$(cat $(SIGNOFF_OUT_140).command)" > $(SIGNOFF_STATUS_140)
+	@echo "signoff: $(CONFIG_140): $$(cat $(SIGNOFF_STATUS_140))"
+
 doc-pads: $(FINAL_DIR)/final.def
 	$(PAD_LIST) --out doc/pads.rst
 
-# Time from a fault at the pin to every PWM pad low, on the final layout and a sign-off run's parasitics
-.PHONY: fault-response
-fault-response: $(FINAL_DIR)/final.def
-	$(OWN_TOOLS) python3 scripts/fault_response.py --design $(FINAL_DIR)/final.def \
-	  --spef $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+# Time from a fault at the pin to every PWM pad low, on the final layout and a sign-off run's parasitics,
+# at the period of each grade's SDC
+# A layout given on the command line (FINAL_DIR=...) is taken as it stands.
+FAULT_SDC ?= constraints/func.sdc
+FAULT_SDC_140 ?= constraints/func_140.sdc
+FAULT_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+FAULT_WORK ?= build/scripts/fault_response
+FAULT_THREADS ?= 4
+FAULT_LAYOUT = $(if $(filter command line,$(origin FINAL_DIR)),,$(FINAL_DIR)/final.def)
+FAULT_RESPONSE = $(OWN_TOOLS) python3 scripts/fault_response.py --design $(FINAL_DIR)/final.def --spef $(FAULT_SPEF) \
+  --threads $(FAULT_THREADS)
+
+.PHONY: fault-response fault-response-selftest
+fault-response: $(FAULT_LAYOUT)
+	$(FAULT_RESPONSE) --sdc $(FAULT_SDC) --work $(FAULT_WORK)/$(basename $(notdir $(FAULT_SDC)))
+	@test -f $(FAULT_SDC_140) || { echo "fault-response: FAIL, the 140 MHz constraints $(FAULT_SDC_140) are missing"; exit 1; }
+	$(FAULT_RESPONSE) --sdc $(FAULT_SDC_140) --work $(FAULT_WORK)/$(basename $(notdir $(FAULT_SDC_140)))
+
+# The report on altered copies of the SDC, which must stop it or miss
+fault-response-selftest: $(FAULT_LAYOUT)
+	$(FAULT_RESPONSE) --sdc $(FAULT_SDC) --work $(FAULT_WORK)/selftest --self-test
+	@echo "fault-response-selftest: every altered SDC stopped the report or missed"

@@ -1,3 +1,4 @@
+# The 160 MHz grade
 include = "signoff/pwmc.limits.toml"
 design = "design.json"
 patience = 3
@@ -17,11 +18,16 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# Release 2.0 draws at least 15% less than release 1.2's 71.47 mW (run 19) on the
-# same workload at the typical corner
+# Clock of the grade
+[[goal]]
+figure = "period_ns"
+max = 6.25
+
+# Release 2.0's goal of 60.75 mW at 140 MHz, scaled by 160/140 for the same
+# energy per cycle on the same workload at the typical corner
 [[goal]]
 figure = "power_mw"
-max = 60.75
+max = 69.43
 
 # Pad cells, in every corner
 [[corner]]
@@ -88,7 +94,7 @@ extra_rules = false
 
 # Power over the steady state of the workload
 [power]
-workload = "test=workload"
+workload = "test=workload_160,period_ns=6.25"
 from_ns = "steady_start_ns"
 
 # Clock-domain crossings and asynchronous inputs

@@ -1163,8 +1163,8 @@ def main():
                         help="work folder, emptied first (default build/survivors)")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"),
                         help="RTL folder that sign-off's report was made on (default rtl)")
-    parser.add_argument("--report", default=os.path.join(ROOT, "build", "signoff", "pwmc", "mutants"),
-                        help="sign-off's mutant folder (default build/signoff/pwmc/mutants)")
+    parser.add_argument("--report", default=os.path.join(ROOT, "build", "signoff", "pwmc_140", "mutants"),
+                        help="sign-off's mutant folder (default build/signoff/pwmc_140/mutants)")
     parser.add_argument("--only", help="survivors to run, by sign-off's number or by name, with commas between "
                         "them, e.g. 15,fraction-hold")
     parser.add_argument("--jobs", type=int, default=4, help="tools run at once, one core each (default 4)")
@@ -1202,7 +1202,7 @@ def main():
     if not os.path.exists(report_json):
         fail(f"no {report_json}, so the RTL of sign-off's run cannot be compared")
     inputs = json.load(open(report_json)).get("inputs", {})
-    design_files = [name for name in inputs if os.path.basename(name) == "design.json"]
+    design_files = [name for name in inputs if name.endswith(".json")]
     if len(design_files) != 1:
         fail(f"{report_json} lists {len(design_files)} design files, not one")
     design_text = read_source(design_files[0])
