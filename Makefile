@@ -368,3 +368,11 @@ fault-response: $(FAULT_LAYOUT)
 fault-response-selftest: $(FAULT_LAYOUT)
 	$(FAULT_RESPONSE) --sdc $(FAULT_SDC) --work $(FAULT_WORK)/selftest --self-test
 	@echo "fault-response-selftest: every altered SDC stopped the report or missed"
+
+# Cells that the layout's repair resized or added, with their power in each grade's sign-off run
+.PHONY: repair-report
+repair-report:
+	python3 scripts/repair_report.py --synthesized $(SYNTH_DIR)/pwmc_chip.v --final $(FINAL_DIR)/final.v \
+	  --instances $(SIGNOFF_OUT)/power/instances.tsv
+	python3 scripts/repair_report.py --synthesized $(SYNTH_DIR)/pwmc_chip.v --final $(FINAL_DIR)/final.v \
+	  --instances $(SIGNOFF_OUT_140)/power/instances.tsv
