@@ -72,7 +72,7 @@ the coordinates of every pad in the final layout.
      - North 9
      - In
      - sg13g2_IOPadIn
-     - 140 MHz (func), 25 MHz (scan)
+     - 160 or 140 MHz by grade (func), 25 MHz (scan)
      - Core clock
    * - ``mute_n``
      - North 10

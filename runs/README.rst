@@ -533,3 +533,33 @@ buffers and repairs.
      - 0
      - 2.580
      - 23-closing-signoff.rst
+   * - 24a release 2.0 at 6.25 ns
+     - 0a7976e
+     - GDS; sign-off slack at 6.25 ns
+     - -0.377
+     - -4.04
+     - +0.078
+     - n/a
+     - n/a
+     - 2.580
+     - 24-speed-grade.rst
+   * - 24b 6.25 ns constraints, memory clock lead 0.7 ns
+     - af77031
+     - GDS; sign-off slack, DRC, LVS and more
+     - +0.115
+     - 0
+     - +0.046
+     - n/a
+     - 0
+     - 2.580
+     - 24-speed-grade.rst
+   * - 24c reset bound at the synchronizers in sign-off and flow
+     - d02e657
+     - GDS; sign-off slack, clocks, power, IR
+     - +0.206
+     - 0
+     - +0.070
+     - n/a
+     - n/a
+     - 2.580
+     - 24-speed-grade.rst

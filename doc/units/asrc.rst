@@ -409,7 +409,8 @@ channel in its first free cycle and its odd channel in the next one, at
 address (c mod 2) * 128 + ``write_index``, with ``frame_samples`` bits
 24c+23 to 24c and bits 31 to 24 written as 0. The last sample is written at
 most 132 cycles after the event, at either lane count. Frame events must
-therefore be at least 133 cycles apart (a 192 kHz frame lasts 729 cycles),
+therefore be at least 133 cycles apart (a 192 kHz frame lasts 729 cycles at
+140 MHz and 833 at 160 MHz),
 and a new event drops the writes of the previous frame that are still
 pending.
 

@@ -316,8 +316,9 @@ bit at ``ring_sdi``, and each further word follows 3 ring clocks later.
 
 The held words are stable for at least three ``clk`` cycles before the
 register file captures them, and for at least one ring clock before the ring
-interface does. A maximum delay of one ``clk`` period (7.142 ns) on these
-paths keeps that margin.
+interface does. A maximum delay of one ``clk`` period (6.25 ns in the
+160 MHz grade, 7.142 ns in the 140 MHz grade) on these paths keeps that
+margin.
 
 Register file
 -------------
@@ -351,8 +352,8 @@ You load the table with these frames, all broadcast:
 #. 256 bursts of 16 coefficients to COEF_DATA (342 ring clocks each).
 #. A write of TABLE_LOADED to CONTROL (72 ring clocks).
 
-The load takes 87,696 ring clocks, which is 7.016 ms at 12.5 MHz or 982,313
-cycles of ``clk`` at 7.142 ns. The 65,536 payload bits are 75% of it. The
+The load takes 87,696 ring clocks, which is 7.016 ms at 12.5 MHz, 982,313
+cycles of ``clk`` at 7.142 ns or 1,122,509 at 6.25 ns. The 65,536 payload bits are 75% of it. The
 model ``model/pwmc_model/ring.py`` gives this stream and its length.
 
 Every coefficient word that the register file completes clears TABLE_LOADED,

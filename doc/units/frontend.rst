@@ -208,8 +208,9 @@ change without a gap, such as 48 to 96 kHz, which the time-out alone would
 miss. Every unlock also forgets the previous event. The first event after an
 unlock is only a reference, and the next one locks when its M is between
 512 and 4095 (otherwise it becomes the new reference). That event seeds the
-filter with the period M and its own time as the reference. At 140 MHz the
-range of 512 to 4095 cycles admits sample rates from about 34 to 273 kHz.
+filter with the period M and its own time as the reference. The range of 512
+to 4095 cycles admits sample rates from about 34 to 273 kHz at 140 MHz and
+from about 39 to 313 kHz at 160 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -361,10 +362,12 @@ timestamps and q is the mean of epsilon over the frames that the loop
 averages. The position formula uses only t_ref, P and the fixed offsets, so
 nothing else depends on when the core was started.
 
-Only q moves with the phase. At the nominal rates the period is 2916 2/3,
-1458 1/3 and 729 1/6 cycles, so epsilon repeats every 3, 3 and 6 frames
-and q spreads over 1/3, 1/3 and 1/6 of a cycle across frame-sync phases
-(0.32, 0.32 and 0.16 in the reference model over 29 phases each). If the
+Only q moves with the phase. At 140 MHz the nominal rates give periods of
+2916 2/3, 1458 1/3 and 729 1/6 cycles, so epsilon repeats every 3, 3 and 6
+frames and q spreads over 1/3, 1/3 and 1/6 of a cycle across frame-sync
+phases (0.32, 0.32 and 0.16 in the reference model over 29 phases each). At
+160 MHz the periods are 3333 1/3, 1666 2/3 and 833 1/3 cycles, so epsilon
+repeats every 3 frames at each rate and q spreads over 1/3 of a cycle. If the
 period is a whole number of cycles, epsilon is the same in every frame and q
 can take any value in (0, 1], which is the worst case. If the ratio drifts
 slowly, q wanders with the drift by up to half a cycle each way, and the
