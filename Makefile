@@ -311,11 +311,11 @@ fill-reports:
 	  --json build/signoff/pwmc-density.json > build/signoff/pwmc-density.txt
 	cat build/signoff/pwmc-density.txt
 
-# Proofs of the mutant survivors, on sign-off's mutant report of the 140 MHz grade
-# Its runs are those of release 2.0, so it leaves the survivors that the proofs know.
+# Proofs of the mutant survivors, on sign-off's mutant report of each grade
 .PHONY: survivor-proofs
 survivor-proofs:
-	python3 scripts/survivors/run.py --report $(SIGNOFF_OUT_140)/mutants --work build/survivors
+	python3 scripts/survivors/run.py --report $(SIGNOFF_OUT)/mutants --work build/survivors
+	python3 scripts/survivors/run.py --report $(SIGNOFF_OUT_140)/mutants --work build/survivors_140
 
 # One level: the command, then every own check and its self-test on the level's layout
 # make signoff gives the two grades 6 and 5 cores, since the extra rules hold four more beside them.

@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.142,
-      "target_ns": 7.142
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "tdm_bclk",
@@ -61,12 +61,11 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=resets",
-      "+test=ring",
-      "+test=fault",
-      "+test=clamp"
+      "+test=workload_160 +period_ns=6.25",
+      "+test=latency_160 +period_ns=6.25",
+      "+test=resets_160 +period_ns=6.25",
+      "+test=ring_160 +period_ns=6.25",
+      "+test=fault_160 +period_ns=6.25"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,7 +19,9 @@ CASES = ROOT / "tests" / "cases"
 HALF = 192
 
 # Bench timing: clk edges at even picoseconds, bclk and ring_clk edges at odd ones
-CLK_PERIOD_PS = 7142
+# Each case is made for the clk period of one speed grade, which its run names.
+CLK_PERIOD_140_PS = 7142
+CLK_PERIOD_160_PS = 6250
 CLK_OFFSET_PS = 2000
 RING_PERIOD_PS = 80000
 RING_OFFSET_PS = 40001
@@ -337,13 +339,13 @@ class Source:
         code = math.floor(self.level(channel, time_ps) * FULL_SCALE + 0.5)
         return max(-FULL_SCALE, min(FULL_SCALE - 1, code))
 
-    def sines(self):
+    def sines(self, clk_period_ps):
         """{channel: (amplitude, radians a cycle, phase at bench cycle 0)} of the sine channels."""
         result = {}
         for channel, kind in enumerate(self.kinds):
             if kind[0] == "sine":
                 _, amplitude, hertz, phase = kind
-                omega = 2 * math.pi * hertz * CLK_PERIOD_PS * 1e-12
+                omega = 2 * math.pi * hertz * clk_period_ps * 1e-12
                 result[channel] = (amplitude, omega, 2 * math.pi * hertz * CLK_OFFSET_PS * 1e-12 + phase)
         return result
 
@@ -508,11 +510,12 @@ def load_table():
 class Run:
     """One bench run: its stimulus, the model's answer and the case file."""
 
-    def __init__(self, name, budget):
+    def __init__(self, name, budget, clk_period_ps=CLK_PERIOD_140_PS):
         self.name = name
         self.budget = budget
+        self.clk_period_ps = clk_period_ps
         self.case = CaseFile(name, SCRIPT)
-        self.stimulus = chip.Stimulus(clk_period_ps=CLK_PERIOD_PS, clk_offset_ps=CLK_OFFSET_PS,
+        self.stimulus = chip.Stimulus(clk_period_ps=clk_period_ps, clk_offset_ps=CLK_OFFSET_PS,
                                       ring_period_ps=RING_PERIOD_PS, ring_offset_ps=RING_OFFSET_PS)
         self.tdm = Tdm()
         self.ring = RingStream()
@@ -522,7 +525,15 @@ class Run:
         self.control = None
 
     def cycle_time(self, cycle):
-        return CLK_OFFSET_PS + cycle * CLK_PERIOD_PS
+        return CLK_OFFSET_PS + cycle * self.clk_period_ps
+
+    def cycle_of(self, time_ps):
+        """The bench cycle during which time_ps falls."""
+        return (time_ps - CLK_OFFSET_PS) // self.clk_period_ps
+
+    def pin_time(self, cycle):
+        """A time in the middle of a bench cycle, clear of every clock edge."""
+        return CLK_OFFSET_PS + cycle * self.clk_period_ps + self.clk_period_ps // 2 - 1
 
     def model(self, end_cycle, read_word=None):
         """Run the chip model over the stimulus gathered so far."""
@@ -541,7 +552,7 @@ class Run:
 
     def write(self):
         case, stimulus = self.case, self.stimulus
-        case.set("clk_period_ps", CLK_PERIOD_PS)
+        case.set("clk_period_ps", self.clk_period_ps)
         case.set("clk_offset_ps", CLK_OFFSET_PS)
         case.set("ring_period_ps", RING_PERIOD_PS)
         case.set("ring_offset_ps", RING_OFFSET_PS)
@@ -567,7 +578,7 @@ class Run:
                 case.pads.append((cycle, value))
             previous = value
         if self.source is not None:
-            for channel, (amplitude, omega, phase) in self.source.sines().items():
+            for channel, (amplitude, omega, phase) in self.source.sines(self.clk_period_ps).items():
                 case.sine(channel, amplitude, omega, phase)
         path = CASES / f"{self.name}.hex"
         words = case.write(path)
@@ -601,13 +612,13 @@ class Run:
     def add_fits(self, start, windows, periods, group, rate, guess=None, sines=None):
         """Latency windows of `periods` carrier periods from a carrier period start."""
         origin = self.origin_of(start)
-        sines = sines or self.source.sines()
+        sines = sines or self.source.sines(self.clk_period_ps)
         for w in range(windows):
             first = start + w * periods * chip.CARRIER
             last = first + periods * chip.CARRIER
             edges = self.pad_edges(first, last)
             if guess is None:
-                frame = FRAME_BCLKS * BCLK_PS[rate] / CLK_PERIOD_PS
+                frame = FRAME_BCLKS * BCLK_PS[rate] / self.clk_period_ps
                 guess = coarse_delay(edges, origin, sines, 60 * frame, 70 * frame)
             fitted = fit_latency(edges, origin, sines, guess)
             if fitted is None:
@@ -636,11 +647,6 @@ def start_ring_cycle():
 
 # Runs
 
-def pin_time(cycle):
-    """A time in the middle of a bench cycle, clear of every clock edge."""
-    return CLK_OFFSET_PS + cycle * CLK_PERIOD_PS + CLK_PERIOD_PS // 2 - 1
-
-
 # The filtered fault changes 9 cycles after the bench cycle in which fault_n changes, because the
 # synchronized pin changes two cycles after it and the filter follows in the eighth cycle of that
 FAULT_DELAY = 1 + chip.FAULT_FILTER_CYCLES
@@ -664,9 +670,9 @@ def load_end_time(run):
     return RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS
 
 
-def workload():
+def workload(name="workload", clk_period_ps=CLK_PERIOD_140_PS, budget=1_200_000):
     """192 kHz at -6 dBFS after the table is loaded, every edge against the model."""
-    run = Run("workload", budget=1_200_000)
+    run = Run(name, budget, clk_period_ps)
     hertz = [997, 2503, 4999, 7507, 10007, 12503, 15013, 19997]
     run.source = Source([("sine", 0.5, f, 0.7 * c) for c, f in enumerate(hertz)])
     run.stimulus.rst_n = [(0, 0), (RESET_RELEASE_PS, 1)]
@@ -674,31 +680,32 @@ def workload():
     # Load the table while bclk stands still, so the history starts unwritten
     load_end = load_end_time(run)
     tdm_start = frame_start_after(load_end + 20_000_000)
-    audio_guess = (tdm_start - CLK_OFFSET_PS) // CLK_PERIOD_PS + 132 * 729 + 1344
+    frame = FRAME_BCLKS * BCLK_PS[192000]
+    audio_guess = run.cycle_of(tdm_start) + 132 * (frame // clk_period_ps) + 1344
     end_cycle = audio_guess + 104 * CARRIER
-    frames = (run.cycle_time(end_cycle) - tdm_start) // (FRAME_BCLKS * BCLK_PS[192000]) + 2
+    frames = (run.cycle_time(end_cycle) - tdm_start) // frame + 2
     run.tdm.frames(tdm_start, 192000, frames, run.source)
     run.model(end_cycle)
 
     live = run.live_periods()
     steady = live[0]
     if steady + 100 * CARRIER > end_cycle:
-        raise ValueError(f"workload: steady state at {steady} leaves too little of the run")
+        raise ValueError(f"{name}: steady state at {steady} leaves too little of the run")
     lock = run.result.epochs[0].lock_changes[0][0] + run.result.epochs[0].release_cycle
     run.case.check("compare", 2, end_cycle)
     run.case.check("mute", run.origin_of(lock) + 2 * CARRIER, steady, origin=run.origin_of(lock))
     run.case.check("steady", steady + 1, steady + 1 + 100 * CARRIER)
     run.case.note(2, "pad reset released, loading the coefficient table")
-    run.case.note((tdm_start - CLK_OFFSET_PS) // CLK_PERIOD_PS, "table loaded, frames start")
+    run.case.note(run.cycle_of(tdm_start), "table loaded, frames start")
     run.case.note(lock, "rate tracker locked, history filling")
     run.add_fits(steady + 2 * CARRIER, 2, 48, group=0, rate=192000)
     run.write()
     return run
 
 
-def cycle_of(time_ps):
-    """The bench cycle during which time_ps falls."""
-    return (time_ps - CLK_OFFSET_PS) // CLK_PERIOD_PS
+def workload_160():
+    """The workload at the 160 MHz grade's clk period."""
+    return workload("workload_160", CLK_PERIOD_160_PS, 1_350_000)
 
 
 def soft_reset(run, bits, release_cycle, label):
@@ -721,7 +728,7 @@ def phase_release(run, after_cycle, fraction):
     times = run.tdm.frame_times
     index = bisect.bisect_left(times, run.cycle_time(after_cycle))
     period = times[index + 1] - times[index]
-    return cycle_of(times[index] + int(fraction * period))
+    return run.cycle_of(times[index] + int(fraction * period))
 
 
 def audio_start(run, after_cycle):
@@ -775,40 +782,40 @@ def latency():
 
     # 48 kHz from the start, so the history fills during the load
     tdm_time = run.tdm.frames(200001, 48000, (load_end + 3_000_000 - 200001) // frame48 + 1, sines)
-    table_cycle = cycle_of(load_end) + 8
+    table_cycle = run.cycle_of(load_end) + 8
     notes.append((table_cycle, "table loaded at 48 kHz"))
 
     # Move the frame sync by a fraction of a clk period, then restart the core
     shift_cycle = table_cycle + 1344 + 68 * CARRIER
     tdm_time = run.tdm.frames(tdm_time, 48000, (run.cycle_time(shift_cycle) - tdm_time) // frame48 + 1, sines, True)
     tdm_time += 2498
-    notes.append((cycle_of(tdm_time), "frame sync moved by 2.498 ns"))
+    notes.append((run.cycle_of(tdm_time), "frame sync moved by 2.498 ns"))
     tdm_time = run.tdm.frames(tdm_time, 48000, 6, sines)
-    pulse, release_a = soft_reset(run, ring.CORE_SOFT_RESET, phase_release(run, cycle_of(tdm_time) - 6000, 0.31), "core soft reset 1")
+    pulse, release_a = soft_reset(run, ring.CORE_SOFT_RESET, phase_release(run, run.cycle_of(tdm_time) - 6000, 0.31), "core soft reset 1")
     notes.append((pulse, "core soft reset at 48 kHz, 0.31 of a frame after a frame sync"))
     tdm_time = run.tdm.frames(tdm_time, 48000, (run.cycle_time(release_a) - tdm_time) // frame48 + refill48, sines, True)
 
     # Rate jump to 96 kHz without a gap
-    jump_cycle = cycle_of(tdm_time)
+    jump_cycle = run.cycle_of(tdm_time)
     notes.append((jump_cycle, "48 to 96 kHz without a gap"))
     tdm_time = run.tdm.frames(tdm_time, 96000, refill96, sines)
 
     # Restart at 96 kHz
-    pulse, release_b = soft_reset(run, ring.CORE_SOFT_RESET, phase_release(run, cycle_of(tdm_time) - 4000, 0.77), "core soft reset 2")
+    pulse, release_b = soft_reset(run, ring.CORE_SOFT_RESET, phase_release(run, run.cycle_of(tdm_time) - 4000, 0.77), "core soft reset 2")
     notes.append((pulse, "core soft reset at 96 kHz, 0.77 of a frame after a frame sync"))
     tdm_time = run.tdm.frames(tdm_time, 96000, (run.cycle_time(release_b) - tdm_time) // frame96 + refill96, sines, True)
 
     # bclk stopped for 1 ms, back with DC at the rails on channels 0 to 3
-    stop_cycle = cycle_of(tdm_time)
+    stop_cycle = run.cycle_of(tdm_time)
     notes.append((stop_cycle, "bclk stopped for 1 ms"))
     tdm_time = frame_start_after(tdm_time + 1_000_000_000)
-    notes.append((cycle_of(tdm_time), "bclk back at 96 kHz, DC at +-1.0 and +-0.995 on channels 0 to 3"))
+    notes.append((run.cycle_of(tdm_time), "bclk back at 96 kHz, DC at +-1.0 and +-0.995 on channels 0 to 3"))
     rails = Source([("dc", 1.0), ("dc", -1.0), ("dc", 0.995), ("dc", -0.995)] + sines.kinds[4:])
     tdm_time = run.tdm.frames(tdm_time, 96000, refill96, rails)
 
     # Full-scale sine and square on channels 4 to 7, with mute and fault at 16 offsets
     limits = Source(rails.kinds[:4] + [("sine", 1.0, 4999, 0.0), ("square", 1.0, 997), ("sine", 1.0, 19997, 0.3), ("square", 1.0, 3001)])
-    offsets_start = release_b + ((cycle_of(tdm_time) - release_b) // CARRIER + 1) * CARRIER + 1
+    offsets_start = release_b + ((run.cycle_of(tdm_time) - release_b) // CARRIER + 1) * CARRIER + 1
     notes.append((offsets_start, "full-scale sine and square, mute at 16 offsets"))
     fault_start = offsets_start + 64 * CARRIER
     notes.append((fault_start, "fault at 16 offsets"))
@@ -817,17 +824,17 @@ def latency():
     stimulus = run.stimulus
     for i in range(16):
         base = offsets_start + 4 * i * CARRIER
-        stimulus.mute_n += [(pin_time(base + 24 * i + 5), 0), (pin_time(base + CARRIER + 24 * i + 17), 1)]
+        stimulus.mute_n += [(run.pin_time(base + 24 * i + 5), 0), (run.pin_time(base + CARRIER + 24 * i + 17), 1)]
     for i in range(16):
         base = fault_start + 4 * i * CARRIER
-        stimulus.fault_n += [(pin_time(base + 24 * i + 11), 0), (pin_time(base + CARRIER + 24 * i + 3), 1)]
+        stimulus.fault_n += [(run.pin_time(base + 24 * i + 11), 0), (run.pin_time(base + CARRIER + 24 * i + 3), 1)]
 
     # Interrupt on fault and clamps from the stop on, and STATUS while channels 0 and 1 sit at the rails
     stream = run.ring
     stream.at(ring_cycle_at(run.cycle_time(stop_cycle + 2000)))
     stream.send(ring.write_frame(0, ring.STATUS, [0xFFFF]), "clear STATUS")
     stream.send(ring.write_frame(0, ring.IRQ_ENABLE, [CLAMP_CHANNELS_4_5 | ring.FAULT]), "interrupt on fault and clamps of channels 4 and 5")
-    rails_read = stop_cycle + 1_000_000_000 // CLK_PERIOD_PS + refill96 * frame96 // CLK_PERIOD_PS + 12 * CARRIER
+    rails_read = stop_cycle + 1_000_000_000 // run.clk_period_ps + refill96 * frame96 // run.clk_period_ps + 12 * CARRIER
     stream.at(ring_cycle_at(run.cycle_time(rails_read)))
     stream.send(ring.read_frame(0, ring.STATUS, 3), "STATUS, IRQ_ENABLE and LIVE at the rails")
     stream.send(ring.write_frame(0, ring.STATUS, [0xFFFF]), "clear STATUS at the rails")
@@ -847,7 +854,7 @@ def latency():
         stream.send(ring.write_frame(0, ring.COEF_DATA, raised[first:first + ring.MAX_WORDS]), "raised tap 31")
     stream.idle(ring.read_gap(ring.MAX_WORDS, 4))
     _, last = stream.send(ring.write_frame(0, ring.CONTROL, [ring.TABLE_LOADED]), "raised table loaded")
-    loaded_cycle = cycle_of(RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS) + chip.WRITE_EDGES
+    loaded_cycle = run.cycle_of(RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS) + chip.WRITE_EDGES
     stream.at(ring_cycle_at(run.cycle_time(loaded_cycle + 40 * CARRIER)))
     stream.send(ring.read_frame(0, ring.STATUS, 3), "STATUS, IRQ_ENABLE and LIVE beyond the carrier")
 
@@ -859,7 +866,7 @@ def latency():
     stream.send(ring.write_frame(0, ring.COEF_DATA, [0x7FFF] * 8), "largest coefficients")
     stream.idle(ring.read_gap(8, 2))
     _, last = stream.send(ring.write_frame(0, ring.CONTROL, [ring.TABLE_LOADED]), "overload table loaded")
-    end_cycle = cycle_of(RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS) + 32 * CARRIER
+    end_cycle = run.cycle_of(RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS) + 32 * CARRIER
     run.tdm.frames(tdm_time, 96000, (run.cycle_time(end_cycle) - tdm_time) // frame96 + 4, beyond, True)
     run.model(end_cycle)
 
@@ -875,7 +882,7 @@ def latency():
     start_d = audio_start(run, release_b)
     run.add_fits(start_d + 1, 1, 64, group=1, rate=96000, guess=guess96)
     start_e = audio_start(run, stop_cycle)
-    sines96 = {channel: value for channel, value in sines.sines().items() if channel >= 4}
+    sines96 = {channel: value for channel, value in sines.sines(run.clk_period_ps).items() if channel >= 4}
     run.add_fits(start_e + 1, 1, 64, group=1, rate=96000, guess=guess96, sines=sines96)
     if start_e + 1 + 64 * CARRIER > offsets_start:
         raise ValueError("latency: the last window runs into the mute offsets")
@@ -907,6 +914,173 @@ def latency():
     return run
 
 
+# Frames after a restart: lock, 128 frames of history, a window of 64 periods and a margin
+REFILL_FRAMES = {48000: 143, 96000: 152, 192000: 170}
+
+# Audio returns about 132 frames and 1,344 cycles after a restart, and reaches the pads 55,378 cycles
+# after its input at 192 kHz and 6.25 ns, the fitted delay of workload_160
+AUDIO_FRAMES = 132
+DELAY_192K_160 = 55_378
+
+
+def rate_latency(name="latency_160", clk_period_ps=CLK_PERIOD_160_PS, budget=2_100_000):
+    """48, 96 and 192 kHz: core restarts at several frame-sync phases and jumps between the rates, for the fixed latency.
+
+    The 48 kHz restart falls inside the table load, whose 7 ms cover the
+    history's refill. After the last restart channel 5 sits at a rail for a
+    while, and STATUS must keep its clamp bit, and irq_n stay low, until the
+    bit is cleared. Every run that checks audio loads the whole table, so the
+    clamp checks share this run's load to keep the grade within its bench time.
+    """
+    run = Run(name, budget, clk_period_ps)
+    hertz = [1009, 3011, 5003, 7013, 9011, 11003, 13001, 15013]
+    sines = Source([("sine", 0.5, f, 0.9 * c) for c, f in enumerate(hertz)])
+    run.source = sines
+    run.stimulus.rst_n = [(0, 0), (RESET_RELEASE_PS, 1)]
+    stream = run.ring
+    port = RingPort(run, stream.send)
+    notes = []
+
+    # Table load in frames, so that a soft reset can go between two of them
+    _, words = load_table()
+    values = ring.coefficients(words)
+    load = [ring.write_frame(0, ring.COEF_DATA, values[first:first + ring.MAX_WORDS], broadcast=True)
+            for first in range(0, len(values), ring.MAX_WORDS)]
+    reset_bits = len(ring.write_frame(0, ring.SOFT_RESET, [ring.CORE_SOFT_RESET]))
+    drain = ring.read_gap(ring.MAX_WORDS, ring.MAX_WORDS // 4)
+
+    def load_before(release_cycle):
+        """Coefficient frames that leave their words time to drain before the soft reset for release_cycle."""
+        limit = ring_cycle_at(run.cycle_time(release_cycle - 24)) - reset_bits
+        while load and len(stream.bits) + len(load[0]) + drain <= limit:
+            stream.send(load.pop(0), "table")
+
+    def refill(tdm_time, rate, since):
+        """Frames on the running bclk until REFILL_FRAMES after a cycle."""
+        frame = FRAME_BCLKS * BCLK_PS[rate]
+        count = (run.cycle_time(since) - tdm_time) // frame + REFILL_FRAMES[rate]
+        return run.tdm.frames(tdm_time, rate, count, sines, True)
+
+    def restart(tdm_time, rate, shift_ps, fraction, label, source=sines):
+        """Move the frame sync by shift_ps, then release a core soft reset `fraction` of a frame after a frame sync."""
+        frame = FRAME_BCLKS * BCLK_PS[rate]
+        if shift_ps:
+            notes.append((run.cycle_of(tdm_time), f"frame sync moved by {shift_ps / 1000:.3f} ns"))
+        tdm_time = run.tdm.frames(tdm_time + shift_ps, rate, 6, source, True)
+        target = phase_release(run, run.cycle_of(tdm_time - 3 * frame), fraction)
+        load_before(target)
+        pulse, release = soft_reset(run, ring.CORE_SOFT_RESET, target, label)
+        notes.append((pulse, f"{label}, {fraction} of a frame"))
+        return tdm_time, release
+
+    def jump(tdm_time, rate, label):
+        """Change the rate without a gap, at the end of the last frame."""
+        notes.append((run.cycle_of(tdm_time), label))
+        return rate
+
+    # Interrupt on channel 5's clamp alone, then 48 kHz from the start, with a restart about 1.3 ms into the table load
+    stream.at(start_ring_cycle())
+    port.write(ring.IRQ_ENABLE, CLAMP_CHANNEL_5, "interrupt on the clamp of channel 5")
+    stream.send(ring.write_frame(0, ring.COEF_ADDR, [0], broadcast=True), "COEF_ADDR")
+    frame48 = FRAME_BCLKS * BCLK_PS[48000]
+    tdm_time = run.tdm.frames(200001, 48000, 56, sines)
+    tdm_time, release_a = restart(tdm_time, 48000, 2498, 0.31, "core soft reset at 48 kHz")
+    tdm_time = refill(tdm_time, 48000, release_a)
+
+    # The rest of the table
+    while load:
+        stream.send(load.pop(0), "table")
+    _, last = stream.send(ring.write_frame(0, ring.CONTROL, [ring.TABLE_LOADED], broadcast=True), "table loaded")
+    table_cycle = run.cycle_of(RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS) + 8
+    notes.append((table_cycle, "table loaded at 48 kHz"))
+
+    # Keep 48 kHz past the first window, which starts about 1,344 cycles after the load
+    first_end = table_cycle + 1344 + 68 * CARRIER
+    count = max(0, (run.cycle_time(first_end) - tdm_time) // frame48 + 1)
+    tdm_time = run.tdm.frames(tdm_time, 48000, count, sines, True)
+
+    # Two restarts at 96 kHz and at 192 kHz, the first right after a jump to the rate
+    rate = jump(tdm_time, 96000, "48 to 96 kHz without a gap")
+    tdm_time, release_c = restart(tdm_time, rate, 0, 0.77, "core soft reset at 96 kHz")
+    tdm_time = refill(tdm_time, rate, release_c)
+    tdm_time, release_d = restart(tdm_time, rate, 1250, 0.23, "core soft reset at 96 kHz")
+    tdm_time = refill(tdm_time, rate, release_d)
+    rate = jump(tdm_time, 192000, "96 to 192 kHz without a gap")
+    tdm_time, release_e = restart(tdm_time, rate, 3124, 0.5, "core soft reset at 192 kHz")
+    tdm_time = refill(tdm_time, rate, release_e)
+
+    # Restart with channel 5 at +1.0, back to its sine 16 periods into the audio.
+    # At this period -1.0, which the 140 MHz clamp run uses, never clamps.
+    rail = Source(sines.kinds[:5] + [("dc", 1.0)] + sines.kinds[6:])
+    frame192 = FRAME_BCLKS * BCLK_PS[192000]
+    tdm_time, release_f = restart(tdm_time, rate, 0, 0.06, "core soft reset at 192 kHz", rail)
+    audio_guess = release_f + AUDIO_FRAMES * frame192 // clk_period_ps + 1344
+    back = audio_guess + 16 * CARRIER - DELAY_192K_160
+    tdm_time = run.tdm.frames(tdm_time, rate, (run.cycle_time(back) - tdm_time) // frame192 + 1, rail, True)
+    returned = run.cycle_of(tdm_time) + DELAY_192K_160
+    notes.append((returned, "channel 5 back from the rail at the pads"))
+    tdm_time = refill(tdm_time, rate, release_f)
+
+    # Read STATUS four periods later, clear the clamp bit and read STATUS again
+    port.at(returned + 4 * CARRIER - chip.WRITE_EDGES - 2 * ring.FIELD_BITS * RING_PERIOD_PS // clk_period_ps)
+    expect = {0: (CLAMP_BITS, CLAMP_CHANNEL_5), 1: (0xFFFF, CLAMP_CHANNEL_5)}
+    sample = port.read(ring.STATUS, 2, "STATUS and IRQ_ENABLE after the clamps", expect)[0]
+    stream.idle(20)
+    cleared = port.write(ring.STATUS, CLAMP_CHANNEL_5, "clear the clamp bit of channel 5")
+    stream.idle(20)
+    port.read(ring.STATUS, 1, "STATUS after the clear", {0: (CLAMP_BITS, 0)})
+    end_cycle = run.cycle_of(tdm_time) - 2 * CARRIER
+    run.model(end_cycle)
+
+    # The ring timing assumed above
+    port.check(name)
+
+    # Channel 5 alone clamps, from the first audio periods after the last restart until at least two periods before the read
+    audio = audio_start(run, release_f)
+    clamps = [(cycle, value) for cycle, value in enumerate(run.result.clamp_status) if value]
+    if not clamps or any(value != CLAMP_CHANNEL_5 >> 8 for _, value in clamps):
+        raise ValueError(f"{name}: the model's clamp status is not channel 5's alone")
+    first_clamp, last_clamp = clamps[0][0], clamps[-1][0]
+    if not audio <= first_clamp < returned - 4 * CARRIER:
+        raise ValueError(f"{name}: channel 5 first clamps in cycle {first_clamp}, audio from {audio}, the rail until {returned}")
+    if last_clamp + 2 * CARRIER > sample:
+        raise ValueError(f"{name}: channel 5 clamps in cycle {last_clamp}, too close to the STATUS read in {sample}")
+    print(f"gen_cases: {name}: channel 5 clamps from cycle {first_clamp} to {last_clamp}, STATUS read in {sample}", flush=True)
+    notes.append((first_clamp, "channel 5 clamps"))
+
+    # irq_n low from the cycle after the first clamp's STATUS event until the clear
+    case = run.case
+    irq = run.registers.irq_n()
+    irq_windows = [(2, first_clamp + 2, 1), (first_clamp + 2, cleared + 1, 0), (cleared + 1, end_cycle, 1)]
+    for start, end, level in irq_windows:
+        wrong = [cycle for cycle in range(start, end) if irq[cycle] != level]
+        if wrong:
+            raise ValueError(f"{name}: the model's irq_n is {1 - level} in cycle {wrong[0]} of {start} to {end}")
+        case.check("irq", start, end, argument=level)
+
+    # Latency windows after every restart: one at 48 kHz, two at 96 kHz and two at 192 kHz, the last without channel 5
+    case.check("compare", 2, end_cycle)
+    live = set(run.live_periods())
+    all_sines = sines.sines(clk_period_ps)
+    windows = [(release_a, 0, 48000, all_sines), (release_c, 1, 96000, all_sines), (release_d, 1, 96000, all_sines),
+               (release_e, 2, 192000, all_sines),
+               (release_f, 2, 192000, {channel: value for channel, value in all_sines.items() if channel != 5})]
+    guesses = {}
+    for after, group, rate, fitted in windows:
+        start = audio_start(run, after)
+        if any(start + k * CARRIER not in live for k in range(64)):
+            raise ValueError(f"{name}: the pads leave the audio within the window from cycle {start + 1}")
+        guesses[group] = run.add_fits(start + 1, 1, 64, group=group, rate=rate, guess=guesses.get(group), sines=fitted)
+
+        # Mute pattern from the restart until the audio is back
+        for begin, finish, origin in mute_stretches(run, after + CARRIER, start + 1):
+            case.check("mute", begin, finish, origin=origin)
+    for cycle, text in notes:
+        case.note(cycle, text)
+    run.write()
+    return run
+
+
 # A parser notices a cut frame at the next field boundary, up to 17 bits after the cut, and then waits for 18 high bits
 CUT_GAP = ring.FIELD_BITS + ring.RESYNC_IDLE_BITS + 4
 
@@ -921,20 +1095,20 @@ def resume_after_cut(cut):
     raise ValueError("the cut frame is whole")
 
 
-def test_mode_time(ring_cycle):
+def test_mode_time(run, ring_cycle):
     """A time in the low half of ring_clk after ring edge ring_cycle, while clk is low too.
 
     The clock muxes then switch between two low clocks, so neither the ring
     nor the receiver sees an extra edge.
     """
     low_start = RING_OFFSET_PS + ring_cycle * RING_PERIOD_PS + RING_PERIOD_PS // 2
-    cycle = cycle_of(low_start) + 1
-    return CLK_OFFSET_PS + cycle * CLK_PERIOD_PS + CLK_PERIOD_PS // 2 + 1001
+    cycle = run.cycle_of(low_start) + 1
+    return CLK_OFFSET_PS + cycle * run.clk_period_ps + run.clk_period_ps // 2 + 1001
 
 
-def ring_run():
+def ring_run(name="ring", clk_period_ps=CLK_PERIOD_140_PS, budget=140_000):
     """Register ring: hop counts, a real-table burst read back, cut frames, breaks, broadcast, read hand-off and test mode."""
-    run = Run("ring", budget=140_000)
+    run = Run(name, budget, clk_period_ps)
     run.stimulus.rst_n = [(0, 0), (RESET_RELEASE_PS, 1)]
     _, words = load_table()
     stream = run.ring
@@ -948,7 +1122,7 @@ def ring_run():
         return first, last
 
     def note(text):
-        notes.append((cycle_of(RING_OFFSET_PS + len(stream.bits) * RING_PERIOD_PS), text))
+        notes.append((run.cycle_of(RING_OFFSET_PS + len(stream.bits) * RING_PERIOD_PS), text))
 
     # Reset values, then writes and reads by hop count
     note("reset values")
@@ -1035,20 +1209,20 @@ def ring_run():
                 edge = max(edge, last + 1 + chip.HANDOFF_CLOCKS * ring.MAX_WORDS + 1)
             edge += chip.HANDOFF_CLOCKS * words_before
             sample = chip.clk_edge_after(run.stimulus, RING_OFFSET_PS + edge * RING_PERIOD_PS, chip.WRITE_EDGES) - 1
-            run.stimulus.fault_n += [(pin_time(sample - 40), 0 if offset < 0 else 1), (pin_time(sample - offset), 1 if offset < 0 else 0)]
+            run.stimulus.fault_n += [(run.pin_time(sample - 40), 0 if offset < 0 else 1), (run.pin_time(sample - offset), 1 if offset < 0 else 0)]
             stream.idle(30)
-    run.stimulus.fault_n.append((pin_time(cycle_of(RING_OFFSET_PS + len(stream.bits) * RING_PERIOD_PS)), 1))
+    run.stimulus.fault_n.append((run.pin_time(run.cycle_of(RING_OFFSET_PS + len(stream.bits) * RING_PERIOD_PS)), 1))
 
     # In test mode the ring runs on clk, and ring_sdo follows ring_sdi within two clk cycles
-    test_time = test_mode_time(len(stream.bits) + 20)
+    test_time = test_mode_time(run, len(stream.bits) + 20)
     run.stimulus.test_mode = [(test_time, 1)]
-    notes.append((cycle_of(test_time), "test mode, the ring on clk"))
+    notes.append((run.cycle_of(test_time), "test mode, the ring on clk"))
     stream.at(ring_cycle_at(test_time) + 8)
     for width in (1, 2, 3, 1, 5):
         stream.bits += ring.break_bits(width)
         stream.idle(24)
 
-    end_cycle = cycle_of(RING_OFFSET_PS + (len(stream.bits) + 40) * RING_PERIOD_PS)
+    end_cycle = run.cycle_of(RING_OFFSET_PS + (len(stream.bits) + 40) * RING_PERIOD_PS)
     run.model(end_cycle)
     run.case.check("compare", 2, end_cycle)
     for cycle_at, text in notes:
@@ -1065,15 +1239,15 @@ def rx_release_edge(run, pulse_cycle):
     return first_after + 1
 
 
-def resets():
+def resets(name="resets", clk_period_ps=CLK_PERIOD_140_PS, budget=200_000):
     """Each reset alone in mid-traffic, with an access right after it ends."""
-    run = Run("resets", budget=200_000)
+    run = Run(name, budget, clk_period_ps)
     run.stimulus.rst_n = [(0, 0), (RESET_RELEASE_PS, 1)]
     hertz = [1000, 2000, 3000, 4000, 5000, 6000, 7000, 8000]
     run.source = Source([("sine", 0.5, f, 0.0) for f in hertz])
     rate = 192000
     frame = FRAME_BCLKS * BCLK_PS[rate]
-    frame_cycles = frame / CLK_PERIOD_PS
+    frame_cycles = frame / run.clk_period_ps
     stream = run.ring
     tdm = run.tdm
     notes = []
@@ -1096,12 +1270,12 @@ def resets():
     stream.at(start_ring_cycle())
     stream.send(ring.read_frame(0, ring.CONTROL, 7), "reset values")
     stream.send(ring.write_frame(0, ring.IRQ_ENABLE, [ring.LOCK_LOST | ring.FAULT]), "interrupt on lock loss and fault")
-    read(cycle_of(tdm.end()) - 200, ring.LIVE, 2, "locked")
-    notes.append((cycle_of(tdm.end()) - 400, "locked after the pad reset"))
+    read(run.cycle_of(tdm.end()) - 200, ring.LIVE, 2, "locked")
+    notes.append((run.cycle_of(tdm.end()) - 400, "locked after the pad reset"))
 
     # Core soft resets released at 8 offsets across a frame
     for i in range(8):
-        base = cycle_of(tdm.end()) + 2000
+        base = run.cycle_of(tdm.end()) + 2000
         frames_until(base + 3000)
         target = phase_release(run, base, i / 8 + 1 / 16)
         pulse, release = soft_reset(run, ring.CORE_SOFT_RESET, target, f"core soft reset {i}")
@@ -1110,40 +1284,40 @@ def resets():
         frames_until(release + int(5 * frame_cycles))
 
         # Between the first and second frames taken after the reset, the tracker has one timestamp and no lock
-        completions = [cycle_of(start + (FRAME_BCLKS - 1) * BCLK_PS[rate]) + 6 for start in tdm.frame_times]
+        completions = [run.cycle_of(start + (FRAME_BCLKS - 1) * BCLK_PS[rate]) + 6 for start in tdm.frame_times]
         first_taken = min(cycle for cycle in completions if cycle > release + 8)
         read(first_taken + int(frame_cycles / 2), ring.LIVE, 2, "after the first frame taken")
         read(release + int(4.5 * frame_cycles), ring.LIVE, 2, "relocked")
     # Core resets with a frame's last bit sampled in the cycles around the release
     for i, lead in enumerate((-3, -1, 1, 3)):
-        base = cycle_of(tdm.end()) + 1500
+        base = run.cycle_of(tdm.end()) + 1500
         frames_until(base)
         pulse, release = soft_reset(run, ring.CORE_SOFT_RESET, base + 2500, f"core soft reset {8 + i}")
         notes.append((pulse, f"core soft reset {8 + i}, a frame ends {lead} cycles from the release"))
         last_bit = run.cycle_time(release + lead) - 1001
         tdm.frames(last_bit - (FRAME_BCLKS - 1) * BCLK_PS[rate], rate, 1, run.source)
         frames_until(release + int(5 * frame_cycles))
-        completions = [cycle_of(start + (FRAME_BCLKS - 1) * BCLK_PS[rate]) + 6 for start in tdm.frame_times]
+        completions = [run.cycle_of(start + (FRAME_BCLKS - 1) * BCLK_PS[rate]) + 6 for start in tdm.frame_times]
         first_taken = min(cycle for cycle in completions if cycle > release + 8)
         read(first_taken + int(frame_cycles / 2), ring.LIVE, 2, "after the first frame taken")
         read(release + int(4.5 * frame_cycles), ring.LIVE, 2, "relocked")
-    frames_until(cycle_of(tdm.end()) + 1500)
+    frames_until(run.cycle_of(tdm.end()) + 1500)
 
     # Receiver soft resets at odd and even frames and several bit positions
     parity_count = 0
     for i, (odd, position, restart) in enumerate([(1, 5, True), (0, 5, True), (1, 60, False), (0, 60, True),
                                                   (1, 121, True), (0, 121, False)]):
         # Send frames so that the receiver has seen an odd or even number since its last reset
-        frames_until(cycle_of(tdm.end()) + 4000)
+        frames_until(run.cycle_of(tdm.end()) + 4000)
         extra = (odd - parity_count) % 2
         if extra:
-            frames_until(cycle_of(tdm.end()) + 1)
+            frames_until(run.cycle_of(tdm.end()) + 1)
 
         # Time the pulse into the chosen bit of the next frame
         frame_start = tdm.end()
         fall_target = frame_start + position * BCLK_PS[rate] + BCLK_PS[rate] // 2
         write = ring.write_frame(0, ring.SOFT_RESET, [ring.RX_SOFT_RESET])
-        edge = ring_cycle_at(fall_target - chip.WRITE_EDGES * CLK_PERIOD_PS) - 1
+        edge = ring_cycle_at(fall_target - chip.WRITE_EDGES * run.clk_period_ps) - 1
         stream.at(edge - len(write))
         first, last = stream.send(write, f"receiver soft reset {i}")
         pulse = write_cycle(run.stimulus, last)
@@ -1153,35 +1327,35 @@ def resets():
         if restart:
             # A new frame in the first bclk cycle after the reset ends
             tdm.partial(tdm.end(), rate, release_index + 1 - current, run.source)
-        frames_until(cycle_of(tdm.end()) + int(6 * frame_cycles))
+        frames_until(run.cycle_of(tdm.end()) + int(6 * frame_cycles))
         parity_count = 0
         read(pulse + 200, ring.STATUS, 1, "STATUS in the first frame after the receiver reset")
         stream.send(ring.write_frame(0, ring.STATUS, [0xFFFF]), "clear STATUS")
         read(pulse + int(5 * frame_cycles), ring.LIVE, 2, "relocked")
 
     # Frame syncs stop for three frames while bclk runs on, so the tracker times out
-    frames_until(cycle_of(tdm.end()) + 3000)
-    silence_start = cycle_of(tdm.end())
+    frames_until(run.cycle_of(tdm.end()) + 3000)
+    silence_start = run.cycle_of(tdm.end())
     notes.append((silence_start, "bclk without frame syncs for three frames"))
     tdm.silence(tdm.end(), rate, 3 * FRAME_BCLKS)
     read(silence_start + int(2.5 * frame_cycles), ring.LIVE, 2, "without frame syncs")
-    frames_until(cycle_of(tdm.end()) + int(5 * frame_cycles))
-    read(cycle_of(tdm.end()) - 800, ring.STATUS, 3, "STATUS and LIVE after the frame syncs return")
+    frames_until(run.cycle_of(tdm.end()) + int(5 * frame_cycles))
+    read(run.cycle_of(tdm.end()) - 800, ring.STATUS, 3, "STATUS and LIVE after the frame syncs return")
     stream.send(ring.write_frame(0, ring.STATUS, [0xFFFF]), "clear STATUS")
 
     # fault_n low for 2000 cycles with no audio
-    frames_until(cycle_of(tdm.end()) + 3000)
-    fault_start = cycle_of(tdm.end()) - 2500
+    frames_until(run.cycle_of(tdm.end()) + 3000)
+    fault_start = run.cycle_of(tdm.end()) - 2500
     notes.append((fault_start, "fault_n low"))
-    run.stimulus.fault_n += [(pin_time(fault_start), 0), (pin_time(fault_start + 2000), 1)]
+    run.stimulus.fault_n += [(run.pin_time(fault_start), 0), (run.pin_time(fault_start + 2000), 1)]
     read(fault_start + 1000, ring.STATUS, 3, "STATUS and LIVE under fault")
     stream.send(ring.write_frame(0, ring.STATUS, [0xFFFF]), "clear STATUS under fault")
     read(fault_start + 2400, ring.STATUS, 1, "STATUS after the fault")
     stream.send(ring.write_frame(0, ring.STATUS, [ring.FAULT]), "clear FAULT")
 
     # A ring break in mid-traffic, then the shortest preamble and a read
-    frames_until(cycle_of(tdm.end()) + 3000)
-    notes.append((cycle_of(RING_OFFSET_PS + len(stream.bits) * RING_PERIOD_PS), "ring break"))
+    frames_until(run.cycle_of(tdm.end()) + 3000)
+    notes.append((run.cycle_of(RING_OFFSET_PS + len(stream.bits) * RING_PERIOD_PS), "ring break"))
     stream.bits += ring.break_bits(80)
     stream.idle(1)
     stream.send(ring.read_frame(0, ring.LIVE, 2), "first frame after the break")
@@ -1191,16 +1365,16 @@ def resets():
     stream.send(ring.write_frame(0, ring.CONTROL, [ring.MUTE]), "CONTROL before the pad reset")
     stream.idle(30)
     reset_time = RING_OFFSET_PS + len(stream.bits) * RING_PERIOD_PS + 30_000
-    frames_until(cycle_of(reset_time) + 3000)
+    frames_until(run.cycle_of(reset_time) + 3000)
     run.stimulus.rst_n += [(reset_time, 0), (reset_time + 800_000, 1)]
-    notes.append((cycle_of(reset_time), "pad reset in mid-traffic"))
+    notes.append((run.cycle_of(reset_time), "pad reset in mid-traffic"))
     ring_times = [RING_OFFSET_PS + j * RING_PERIOD_PS for j in range(len(stream.bits) + 200)]
     first_ring = ring_times.index(frontend.sync_release(ring_times, reset_time + 800_000)) + 1
     stream.at(first_ring)
     stream.send(ring.read_frame(0, ring.CONTROL, 4), "first frame after the pad reset")
-    frames_until(cycle_of(tdm.end()) + int(8 * frame_cycles))
-    read(cycle_of(tdm.end()) - 1500, ring.LIVE, 2, "locked after the pad reset")
-    end_cycle = cycle_of(tdm.end()) - 200
+    frames_until(run.cycle_of(tdm.end()) + int(8 * frame_cycles))
+    read(run.cycle_of(tdm.end()) - 1500, ring.LIVE, 2, "locked after the pad reset")
+    end_cycle = run.cycle_of(tdm.end()) - 200
     run.model(end_cycle)
     run.case.check("compare", 2, end_cycle)
     for cycle, text in notes:
@@ -1220,20 +1394,20 @@ LIVE_EDGE_LIVE = 1 << 2
 LIVE_FAULT_REQ = 1 << 4
 
 
-def pin_at(cycle, phase):
+def pin_at(run, cycle, phase):
     """An odd picosecond `phase` of a clk period into bench cycle `cycle`."""
-    return (CLK_OFFSET_PS + cycle * CLK_PERIOD_PS + round(phase * CLK_PERIOD_PS)) | 1
+    return (CLK_OFFSET_PS + cycle * run.clk_period_ps + round(phase * run.clk_period_ps)) | 1
 
 
-def width_ps(periods):
+def width_ps(run, periods):
     """A pulse width in picoseconds, even, so that both ends of a pulse fall on odd picoseconds."""
-    return round(periods * CLK_PERIOD_PS) & ~1
+    return round(periods * run.clk_period_ps) & ~1
 
 
-def edges_inside(start_ps, end_ps):
+def edges_inside(run, start_ps, end_ps):
     """First bench cycle whose clk edge lies between two pin times, and the number of such edges."""
-    first = cycle_of(start_ps) + 1
-    return first, cycle_of(end_ps) - first + 1
+    first = run.cycle_of(start_ps) + 1
+    return first, run.cycle_of(end_ps) - first + 1
 
 
 def mute_word(cycle, origin):
@@ -1257,9 +1431,9 @@ def cut_windows(spans, holes):
     return pieces
 
 
-def fault_run():
+def fault_run(name="fault", clk_period_ps=CLK_PERIOD_140_PS, budget=1_150_000):
     """Fault filter: low and high pulses at every phase, releases at a trough, bursts under audio and resets."""
-    run = Run("fault", budget=1_150_000)
+    run = Run(name, budget, clk_period_ps)
     hertz = [1499, 2999, 4507, 6007, 8501, 11003, 14009, 17987]
     run.source = Source([("sine", 0.5, f, 0.5 * c) for c, f in enumerate(hertz)])
     stimulus = run.stimulus
@@ -1273,25 +1447,25 @@ def fault_run():
 
     def now():
         """Bench cycle at the ring time of the next line bit."""
-        return cycle_of(RING_OFFSET_PS + len(stream.bits) * RING_PERIOD_PS)
+        return run.cycle_of(RING_OFFSET_PS + len(stream.bits) * RING_PERIOD_PS)
 
     def low_pulse(fall, periods, acts):
         """A low pulse of fault_n; returns the first edge that samples it low and the first that samples it high."""
-        rise = fall + width_ps(periods)
-        first, count = edges_inside(fall, rise)
+        rise = fall + width_ps(run, periods)
+        first, count = edges_inside(run, fall, rise)
         if (count >= chip.FAULT_FILTER_CYCLES) != acts:
-            raise ValueError(f"fault: a low pulse of {periods} periods at {fall} ps is sampled {count} times")
+            raise ValueError(f"{name}: a low pulse of {periods} periods at {fall} ps is sampled {count} times")
         fault_n.extend([(fall, 0), (rise, 1)])
         return first, first + count
 
     def high_pulse(rise, periods):
         """A high pulse of fault_n during a fault, too short for the filter."""
-        fall = rise + width_ps(periods)
-        _, count = edges_inside(rise, fall)
+        fall = rise + width_ps(run, periods)
+        _, count = edges_inside(run, rise, fall)
         if count >= chip.FAULT_FILTER_CYCLES:
-            raise ValueError(f"fault: a high pulse of {periods} periods at {rise} ps is sampled {count} times")
+            raise ValueError(f"{name}: a high pulse of {periods} periods at {rise} ps is sampled {count} times")
         fault_n.extend([(rise, 1), (fall, 0)])
-        return cycle_of(fall) + 1
+        return run.cycle_of(fall) + 1
 
     def high_phase(after, offset=0):
         """A cycle after `after` for a fall whose pads go low at count 300 + offset, while the mute pattern is high."""
@@ -1313,7 +1487,7 @@ def fault_run():
         nonlocal busy
         for _ in range(count):
             if not load:
-                raise ValueError("fault: the tests outlast the table load")
+                raise ValueError(f"{name}: the tests outlast the table load")
             stream.send(load.pop(0), "table")
         busy = True
 
@@ -1341,8 +1515,8 @@ def fault_run():
 
     # Power-up with fault_n low through the pad reset, rising in core cycle 1, so FAULT is set
     stimulus.rst_n = [(0, 0), (RESET_RELEASE_PS, 1)]
-    origin = cycle_of(frontend.sync_release([run.cycle_time(k) for k in range(64)], RESET_RELEASE_PS))
-    fault_n += [(1, 0), (pin_time(origin + 1), 1)]
+    origin = run.cycle_of(frontend.sync_release([run.cycle_time(k) for k in range(64)], RESET_RELEASE_PS))
+    fault_n += [(1, 0), (run.pin_time(origin + 1), 1)]
     fault_windows.append((2, origin + CARRIER + 1))
     notes.append((2, "fault_n low through the pad reset"))
     stream.at(start_ring_cycle())
@@ -1359,42 +1533,42 @@ def fault_run():
         for phase in PULSE_PHASES:
             if periods == 7.5 and phase > 0.5:
                 continue
-            low_pulse(pin_at(cycle, phase), periods, acts=False)
+            low_pulse(pin_at(run, cycle, phase), periods, acts=False)
             cycle += math.ceil(periods) + 24
     load_until(cycle + 40)
 
     # FAULT_REQ reads the synchronized pin in a short pulse, FAULT stays clear
     samples = read(ring.STATUS, 3, "STATUS and LIVE in a short pulse",
                    {0: (ring.FAULT, 0), 2: (LIVE_FAULT_REQ, LIVE_FAULT_REQ)})
-    low_pulse(pin_time(samples[2] - 4), 5, acts=False)
+    low_pulse(run.pin_time(samples[2] - 4), 5, acts=False)
     load_frames()
 
     # Low pulses that the filter takes, one at a time, each followed by a clear of FAULT
     notes.append((now(), "low pulses of 7.5 to 64 periods"))
     for number, (periods, phase) in enumerate(ACTING_PULSES):
-        low_edge, high_edge = low_pulse(pin_at(high_phase(now() + 60, 2 * number % 64), phase), periods, acts=True)
+        low_edge, high_edge = low_pulse(pin_at(run, high_phase(now() + 60, 2 * number % 64), phase), periods, acts=True)
         fault_window(low_edge, high_edge, origin)
         load_frames()
         clear_fault(f"clear FAULT after {periods} periods", low_edge + chip.FAULT_FILTER_CYCLES + 2)
 
     # High pulses during a fault, LIVE read in one of them and a clear of FAULT in another; release at count 383
     notes.append((now(), "high pulses during a fault"))
-    fall = pin_at(high_phase(now() + 60), 0.4375)
-    low_edge = cycle_of(fall) + 1
+    fall = pin_at(run, high_phase(now() + 60), 0.4375)
+    low_edge = run.cycle_of(fall) + 1
     fault_n.append((fall, 0))
     ring_at(low_edge)
     samples = read(ring.STATUS, 3, "STATUS and LIVE in a high pulse",
                    {0: (ring.FAULT, ring.FAULT), 2: (LIVE_FAULT_REQ, 0)})
-    high_pulse(pin_time(samples[2] - 4), 5)
+    high_pulse(run.pin_time(samples[2] - 4), 5)
     cleared = write(ring.STATUS, ring.FAULT, "clear FAULT in a high pulse")
-    cycle = high_pulse(pin_time(cleared - 4), 5) + 30
+    cycle = high_pulse(run.pin_time(cleared - 4), 5) + 30
     for periods in GLITCH_WIDTHS + [7.5]:
         for phase in (0.1875, 0.6875):
             if periods == 7.5 and phase > 0.5:
                 continue
-            cycle = high_pulse(pin_at(cycle, phase), periods) + 20
+            cycle = high_pulse(pin_at(run, cycle, phase), periods) + 20
     decision = decision_after(cycle + 20, origin)
-    fault_n.append((pin_time(decision - FAULT_DELAY), 1))
+    fault_n.append((run.pin_time(decision - FAULT_DELAY), 1))
     fault_window(low_edge, decision - chip.FAULT_FILTER_CYCLES, origin)
     load_until(decision + 400)
     clear_fault("clear FAULT after the release", low_edge + chip.FAULT_FILTER_CYCLES + 2)
@@ -1405,25 +1579,25 @@ def fault_run():
         low_edge = high_phase(now() + 60) + 1
         decision = decision_after(low_edge + 200, origin)
         settled = decision + 1 + (count - CARRIER) % CARRIER
-        fault_n += [(pin_time(low_edge - 1), 0), (pin_time(settled - FAULT_DELAY), 1)]
+        fault_n += [(run.pin_time(low_edge - 1), 0), (run.pin_time(settled - FAULT_DELAY), 1)]
         fault_window(low_edge, settled - chip.FAULT_FILTER_CYCLES, origin)
         load_frames()
         clear_fault(f"clear FAULT after a release at count {count}", low_edge + chip.FAULT_FILTER_CYCLES + 2)
     for offset in (0, 1):
         settled = decision_after(now() + 200, origin) + offset
-        low_edge, high_edge = low_pulse(pin_time(settled - 18), 9, acts=True)
+        low_edge, high_edge = low_pulse(run.pin_time(settled - 18), 9, acts=True)
         fault_window(low_edge, high_edge, origin)
         load_frames()
         clear_fault("clear FAULT after 9 periods", low_edge + chip.FAULT_FILTER_CYCLES + 2)
 
     # FAULT_REQ falls with the synchronized pin while the filtered fault still holds the pads low
-    fall = pin_time(high_phase(now() + 60))
-    low_edge = cycle_of(fall) + 1
+    fall = run.pin_time(high_phase(now() + 60))
+    low_edge = run.cycle_of(fall) + 1
     fault_n.append((fall, 0))
     ring_at(low_edge)
     samples = read(ring.STATUS, 3, "STATUS and LIVE before the filter releases",
                    {0: (ring.FAULT, ring.FAULT), 2: (LIVE_FAULT_REQ, 0)})
-    fault_n.append((pin_time(samples[2] - 5), 1))
+    fault_n.append((run.pin_time(samples[2] - 5), 1))
     fault_window(low_edge, samples[2] - 4, origin)
     load_frames()
     clear_fault("clear FAULT after the release", low_edge + chip.FAULT_FILTER_CYCLES + 2)
@@ -1444,15 +1618,15 @@ def fault_run():
     cycle = burst_start
     spans = []
     for pairs, phase in zip(trains, (0.3125, 0.6875, 0.4375, 0.5625)):
-        time_ps = pin_at(cycle, phase)
+        time_ps = pin_at(run, cycle, phase)
         start = cycle
         for low, high in pairs:
             low_pulse(time_ps, low, acts=False)
-            time_ps += width_ps(low)
-            if edges_inside(time_ps, time_ps + width_ps(high))[1] < 1:
-                raise ValueError(f"fault: a gap of {high} periods in a burst holds no clk edge")
-            time_ps += width_ps(high)
-        cycle = cycle_of(time_ps) + 60
+            time_ps += width_ps(run, low)
+            if edges_inside(run, time_ps, time_ps + width_ps(run, high))[1] < 1:
+                raise ValueError(f"{name}: a gap of {high} periods in a burst holds no clk edge")
+            time_ps += width_ps(run, high)
+        cycle = run.cycle_of(time_ps) + 60
         spans.append((start, cycle))
     burst_end = cycle
     stream.at(ring_cycle_at(run.cycle_time((spans[-1][0] + spans[-1][1]) // 2 - chip.WRITE_EDGES)) - 2 * ring.FIELD_BITS)
@@ -1461,7 +1635,7 @@ def fault_run():
     read(ring.STATUS, 1, "STATUS after the bursts", {0: (ring.FAULT, 0)})
 
     # A fault of 10 periods under audio, which plays again from the trough after the release
-    low_edge, high_edge = low_pulse(pin_at(now() + 200, 0.5), 10, acts=True)
+    low_edge, high_edge = low_pulse(pin_at(run, now() + 200, 0.5), 10, acts=True)
     notes.append((low_edge, "a fault of 10 periods under audio"))
     audio_back = fault_window(low_edge, high_edge, origin)
     ring_at(audio_back + CARRIER)
@@ -1480,7 +1654,7 @@ def fault_run():
             mute_spans[-1] = (mute_spans[-1][0], pulse, mute_spans[-1][2])
         end = release + CARRIER + 1
         if fall is not None:
-            fault_n += [(pin_time(pulse + fall if fall < 0 else release + fall), 0), (pin_time(release + rise), 1)]
+            fault_n += [(run.pin_time(pulse + fall if fall < 0 else release + fall), 0), (run.pin_time(release + rise), 1)]
             end = max(end, decision_after(release + rise + FAULT_DELAY, release) + 2)
         fault_windows.append((pulse, end))
         mute_spans.append((end, None, release))
@@ -1493,23 +1667,23 @@ def fault_run():
     # Pad resets with fault_n low through them, rising in core cycle 0 or two periods after the release
     for number, (rise, expected) in enumerate(((0, 0), (2 * CARRIER, ring.FAULT))):
         stream.idle(40)
-        reset_time = pin_time(now() + 20)
+        reset_time = run.pin_time(now() + 20)
         rise_time = reset_time + 800_000
         edges = [run.cycle_time(k) for k in range(now() + 400)]
-        release = cycle_of(frontend.sync_release(edges, rise_time))
-        notes.append((cycle_of(reset_time), f"pad reset {number} with fault_n low"))
-        mute_spans[-1] = (mute_spans[-1][0], cycle_of(reset_time), mute_spans[-1][2])
+        release = run.cycle_of(frontend.sync_release(edges, rise_time))
+        notes.append((run.cycle_of(reset_time), f"pad reset {number} with fault_n low"))
+        mute_spans[-1] = (mute_spans[-1][0], run.cycle_of(reset_time), mute_spans[-1][2])
         stimulus.rst_n += [(reset_time, 0), (rise_time, 1)]
-        fault_n += [(pin_time(cycle_of(reset_time) - 3), 0), (pin_time(release + rise), 1)]
+        fault_n += [(run.pin_time(run.cycle_of(reset_time) - 3), 0), (run.pin_time(release + rise), 1)]
         end = max(release + CARRIER + 1, decision_after(release + rise + FAULT_DELAY, release) + 2)
-        fault_windows.append((cycle_of(reset_time) + 1, end))
+        fault_windows.append((run.cycle_of(reset_time) + 1, end))
         mute_spans.append((end, None, release))
         ring_times = [RING_OFFSET_PS + j * RING_PERIOD_PS for j in range(len(stream.bits) + 400)]
         stream.at(ring_times.index(frontend.sync_release(ring_times, rise_time)) + 1)
         ring_at(end + 100)
         read(ring.STATUS, 1, f"STATUS after pad reset {number}", {0: (ring.FAULT, expected)})
 
-    end_cycle = now() + 40 * RING_PERIOD_PS // CLK_PERIOD_PS
+    end_cycle = now() + 40 * RING_PERIOD_PS // run.clk_period_ps
     mute_spans[-1] = (mute_spans[-1][0], end_cycle, mute_spans[-1][2])
     frame = FRAME_BCLKS * BCLK_PS[192000]
     run.tdm.frames(200001, 192000, (run.cycle_time(end_cycle) - 200001) // frame + 2, run.source)
@@ -1517,7 +1691,7 @@ def fault_run():
     run.model(end_cycle)
 
     # The ring timing assumed above
-    port.check("fault")
+    port.check(name)
 
     # Windows from the specification, which the model must meet as well
     pads = run.result.pads
@@ -1528,18 +1702,18 @@ def fault_run():
     for start, end in fault_windows:
         wrong = [cycle for cycle in range(start, end) if pads[cycle] != 0]
         if wrong:
-            raise ValueError(f"fault: the model's pads are not all low in cycle {wrong[0]} of {start} to {end}")
+            raise ValueError(f"{name}: the model's pads are not all low in cycle {wrong[0]} of {start} to {end}")
     for start, end, origin in mutes:
         wrong = [cycle for cycle in range(start, end) if pads[cycle] != mute_word(cycle, origin)]
         if wrong:
-            raise ValueError(f"fault: the model's pads leave the mute pattern in cycle {wrong[0]} of {start} to {end}")
+            raise ValueError(f"{name}: the model's pads leave the mute pattern in cycle {wrong[0]} of {start} to {end}")
     for start, end, level in irq_windows:
         wrong = [cycle for cycle in range(start, end) if irq[cycle] != level]
         if wrong:
-            raise ValueError(f"fault: the model's irq_n is {1 - level} in cycle {wrong[0]} of {start} to {end}")
+            raise ValueError(f"{name}: the model's irq_n is {1 - level} in cycle {wrong[0]} of {start} to {end}")
     for start, end in spans:
         if any(run.result.fault[cycle] or not run.result.edge_live[cycle] for cycle in range(start, end + 200)):
-            raise ValueError(f"fault: the burst from cycle {start} stops the audio in the model")
+            raise ValueError(f"{name}: the burst from cycle {start} stops the audio in the model")
 
     case = run.case
     case.check("compare", 2, end_cycle)
@@ -1585,29 +1759,29 @@ def clamp_run():
     write(ring.IRQ_ENABLE, CLAMP_CHANNEL_5, "interrupt on the clamp of channel 5")
     _, words = load_table()
     _, last = stream.send(ring.coefficient_load(words), "table")
-    loaded = cycle_of(RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS) + chip.WRITE_EDGES
+    loaded = run.cycle_of(RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS) + chip.WRITE_EDGES
     notes.append((2, "pad reset released, loading the coefficient table"))
     notes.append((loaded, "table loaded"))
 
     # Start 192 kHz with channel 5 at -1.0, so that the pads carry the rail from the first audio period
     tdm_start = frame_start_after(run.cycle_time(loaded) - FILL_FRAMES * frame)
-    notes.append((cycle_of(tdm_start), "frames start, channel 5 at -1.0"))
+    notes.append((run.cycle_of(tdm_start), "frames start, channel 5 at -1.0"))
 
     # Return channel 5 to a small sine, which reaches the pads 16 periods after the table is loaded
     back = loaded + 16 * CARRIER - DELAY_192K
     tdm_time = run.tdm.frames(tdm_start, 192000, (run.cycle_time(back) - tdm_start) // frame + 1, rail)
-    returned = cycle_of(tdm_time) + DELAY_192K
+    returned = run.cycle_of(tdm_time) + DELAY_192K
     notes.append((returned, "channel 5 back from the rail at the pads"))
 
     # Read STATUS four periods later, clear the clamp bit and read STATUS again
-    ring_at(returned + 4 * CARRIER - chip.WRITE_EDGES - 2 * ring.FIELD_BITS * RING_PERIOD_PS // CLK_PERIOD_PS)
+    ring_at(returned + 4 * CARRIER - chip.WRITE_EDGES - 2 * ring.FIELD_BITS * RING_PERIOD_PS // run.clk_period_ps)
     expect = {0: (CLAMP_BITS, CLAMP_CHANNEL_5), 1: (0xFFFF, CLAMP_CHANNEL_5)}
     sample = read(ring.STATUS, 2, "STATUS and IRQ_ENABLE after the clamps", expect)[0]
     stream.idle(20)
     cleared = write(ring.STATUS, CLAMP_CHANNEL_5, "clear the clamp bit of channel 5")
     stream.idle(20)
     read(ring.STATUS, 1, "STATUS after the clear", {0: (CLAMP_BITS, 0)})
-    end_cycle = cycle_of(RING_OFFSET_PS + (len(stream.bits) + 40) * RING_PERIOD_PS)
+    end_cycle = run.cycle_of(RING_OFFSET_PS + (len(stream.bits) + 40) * RING_PERIOD_PS)
     run.tdm.frames(tdm_time, 192000, (run.cycle_time(end_cycle) - tdm_time) // frame + 2, small, True)
     run.model(end_cycle)
 
@@ -1647,8 +1821,22 @@ def clamp_run():
     return run
 
 
+# The 160 MHz grade's runs of the ring, the resets and the fault filter
+def ring_160():
+    return ring_run("ring_160", CLK_PERIOD_160_PS, 160_000)
+
+
+def resets_160():
+    return resets("resets_160", CLK_PERIOD_160_PS, 230_000)
+
+
+def fault_160():
+    return fault_run("fault_160", CLK_PERIOD_160_PS, 1_310_000)
+
+
 RUNS = {"workload": workload, "latency": latency, "resets": resets, "ring": ring_run, "fault": fault_run,
-        "clamp": clamp_run}
+        "clamp": clamp_run, "workload_160": workload_160, "latency_160": rate_latency, "ring_160": ring_160,
+        "resets_160": resets_160, "fault_160": fault_160}
 
 
 def main():
