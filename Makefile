@@ -142,6 +142,7 @@ gate-enable-selftest:
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= $(VIEWS_DIR)/work
 VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
+VIEWS_SIGNOFF_140 ?= $(SIGNOFF_OUT_140)
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -175,14 +176,14 @@ define VIEW_LIBERTY
 
 endef
 
-.PHONY: views views-check views-signoff views-selftest
+.PHONY: views views-check views-signoff views-signoff-140 views-selftest
 
 # Build the views
 # A layout given on the command line (FINAL_DIR=...) is taken as it stands, so
 # the layout flow never starts for it.
 views: $(if $(filter command line,$(origin FINAL_DIR)),,final)
 	@for file in $(VIEW_INPUTS); do test -s $$file || { echo "views: FAIL, $$file is missing"; exit 1; }; done
-	rm -rf $(VIEWS_WORK) $(VIEWS_DIR)/pwmc_chip* $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/scan.sdc
+	rm -rf $(VIEWS_WORK) $(VIEWS_DIR)/pwmc_chip* $(VIEWS_DIR)/*.sdc
 	mkdir -p $(VIEWS_WORK)
 	VIEW_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules $(VIEW_SESSION) flow/views.tcl \
 	  > $(VIEWS_WORK)/views.log 2>&1 || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
@@ -190,7 +191,7 @@ views: $(if $(filter command line,$(origin FINAL_DIR)),,final)
 	grep -v '^ *set_driving_cell' constraints/func.sdc > $(VIEWS_WORK)/func_model.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call VIEW_LIBERTY,$(corner)))
 	cp $(FINAL_DIR)/final.gds $(VIEWS_DIR)/pwmc_chip.gds
-	cp constraints/func.sdc constraints/scan.sdc $(VIEWS_DIR)/
+	cp constraints/func.sdc constraints/func_140.sdc constraints/scan.sdc $(VIEWS_DIR)/
 	$(VIEW_CHECK) scan-list --chains $(PNR_DIR)/scan_chains.txt --netlist $(VIEWS_DIR)/pwmc_chip.v \
 	  --out $(VIEWS_DIR)/pwmc_chip_scan_chains.txt
 	$(MAKE) --no-print-directory views-check
@@ -205,6 +206,7 @@ views-check:
 	$(VIEW_CHECK) lef --lef $(VIEWS_DIR)/pwmc_chip.lef --tech-lef $(PLATFORM_HOME)/lef/sg13g2_tech.lef \
 	  --die-def $(FINAL_DIR)/final.def --pads 72 --tool "$(LAYOUT) -no_init -no_splash -exit"
 	$(VIEW_CHECK) timing --views $(VIEWS_DIR) $(VIEW_CHECK_LIBS)
+	$(VIEW_CHECK) timing --views $(VIEWS_DIR) $(VIEW_CHECK_LIBS) --func-sdc func_140.sdc
 	$(VIEW_CHECK) liberty --views $(VIEWS_DIR) $(VIEW_CHECK_LIBS) --tolerance-ps 20
 	$(VIEW_CHECK) chains --list $(VIEWS_DIR)/pwmc_chip_scan_chains.txt --netlist $(VIEWS_DIR)/pwmc_chip.v
 
@@ -214,6 +216,11 @@ views-signoff:
 	  --report $(VIEWS_SIGNOFF)/report.json
 	$(VIEW_CHECK) spef $(VIEW_CHECK_SIGNOFF) --tolerance 0.001
 	$(VIEW_CHECK) slacks $(VIEW_CHECK_SIGNOFF) --tolerance-ps 10
+
+# The 140 MHz grade's timing of the views against its own sign-off run
+views-signoff-140:
+	$(VIEW_CHECK) slacks --views $(VIEWS_DIR) --signoff $(VIEWS_SIGNOFF_140) --odb $(FINAL_DIR)/final.odb \
+	  --func-sdc func_140.sdc --tolerance-ps 10
 
 # Each check on a bad input, where it must fail
 views-selftest:
@@ -266,7 +273,7 @@ signoff: grade-sdc-current synth final
 	@echo "signoff: $(SIGNOFF_OUT) (160 MHz): $$(cat $(SIGNOFF_STATUS))"
 	@echo "signoff: $(SIGNOFF_OUT_140) (140 MHz): $$(cat $(SIGNOFF_STATUS_140))"
 	@grep -qx 'command 0, own checks 0, self-tests 0' $(SIGNOFF_STATUS)
-	@grep -qx 'command 0' $(SIGNOFF_STATUS_140)
+	@grep -qx 'command 0, views 0' $(SIGNOFF_STATUS_140)
 	@test "$$(for step in $(SIGNOFF_STEPS); do cat build/signoff/pwmc.$$step; done | tr -d '\n')" = 000000
 
 # The kit's extra DRC rules, beside the rest of the sign-off
@@ -333,14 +340,16 @@ signoff-level:
 	  > $(SIGNOFF_STATUS)
 	@echo "signoff: $(CONFIG): $$(cat $(SIGNOFF_STATUS))"
 
-# The 140 MHz grade on the same layout: the command alone, with its own constraints and runs
-# The own checks hold the layout, its views and its currents, which the 160 MHz
+# The 140 MHz grade on the same layout: the command with its own constraints and runs,
+# and the views' timing against it
+# The other own checks hold the layout, its views and its currents, which the 160 MHz
 # level checks at the shorter period and the higher power. The two commands run
 # side by side, sharing the cores that the extra rules leave.
 signoff-level-140:
 	mkdir -p build/signoff
 	-signoff run $(CONFIG_140) -j $(SIGNOFF_JOBS_140) --record --out $(SIGNOFF_OUT_140); echo $$? > $(SIGNOFF_OUT_140).command
-	echo "command $$(cat $(SIGNOFF_OUT_140).command)" > $(SIGNOFF_STATUS_140)
+	-$(MAKE) --no-print-directory views-signoff-140; echo $$? > $(SIGNOFF_OUT_140).views
+	echo "command $$(cat $(SIGNOFF_OUT_140).command), views $$(cat $(SIGNOFF_OUT_140).views)" > $(SIGNOFF_STATUS_140)
 	@echo "signoff: $(CONFIG_140): $$(cat $(SIGNOFF_STATUS_140))"
 
 doc-pads: $(FINAL_DIR)/final.def

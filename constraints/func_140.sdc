@@ -85,11 +85,13 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {mute_n fault_
 # mux inputs lie beside the synchronizers. Its bound ends at the reset pins of
 # the eight synchronizer stages, so that the flow, where test_mode is free,
 # repairs the same paths that this mode times. Synthesis reads this file before
-# the stages are mapped, and bounds every path from rst_n instead.
+# the stages are mapped, and a board that holds the chip as one timing model
+# has no stages, so both bound every path from rst_n instead.
 set reset_stage_pins [get_pins -quiet -hierarchical {*_rst_sync/stage*/RESET_B}]
+set reset_syncs [get_cells -quiet -hierarchical {*_rst_sync*}]
 if {[llength $reset_stage_pins] == 8} {
   set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_stage_pins
-} elseif {[info exists ::env(PWMC_SYNTHESIS)]} {
+} elseif {[info exists ::env(PWMC_SYNTHESIS)] || [llength $reset_syncs] == 0} {
   set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 } else {
   error "func.sdc: [llength $reset_stage_pins] reset pins of reset synchronizer stages found, expected 8"

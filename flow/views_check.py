@@ -173,18 +173,29 @@ def check_lef(args):
 
 # Timing of netlist, SPEF and SDC
 
+def mode_sdc(args, mode):
+    """The SDC of a mode: func takes the grade's functional SDC."""
+    return args.func_sdc if mode == "func" else f"{mode}.sdc"
+
+
+def timing_figures(args):
+    """Where the timing check keeps its figures, one file for each functional SDC."""
+    stem = Path(args.func_sdc).stem
+    return Path(args.work) / ("timing.json" if stem == "func" else f"timing_{stem}.json")
+
+
 def check_timing(args):
     views = Path(args.views)
     libs = corner_libs(args.libs)
     netlist = need(views / "pwmc_chip.v")
     figures = {}
     for mode in MODES:
-        sdc = need(views / f"{mode}.sdc")
+        sdc = need(views / mode_sdc(args, mode))
         for corner in CORNERS:
             spef = need(views / f"pwmc_chip_{corner}.spef")
             print(f"Timing: {mode} at {corner}, {netlist.name} with {spef.name} and {sdc.name}", flush=True)
             lines = run_tool(["sta", "-no_init", "-threads", str(args.threads), "-exit"], "views_timing.tcl",
-                             Path(args.work) / f"timing_{mode}_{corner}.log",
+                             Path(args.work) / f"timing_{sdc.stem}_{corner}.log",
                              VIEW_LIBS=" ".join(libs[corner]), VIEW_NETLIST=netlist.resolve(), VIEW_TOP="pwmc_chip",
                              VIEW_SDC=sdc.resolve(), VIEW_SPEF=spef.resolve())
             slacks = {line[0]: number(line[1], f"{mode} {corner} {line[0]}") for line in lines
@@ -200,7 +211,7 @@ def check_timing(args):
             figures.setdefault(mode, {})[corner] = {**slacks, "clock_to_out": outputs}
             print(f"Timing: {mode} at {corner}: worst setup {slacks['setup']:.4f} ns, hold {slacks['hold']:.4f} ns",
                   flush=True)
-    result = Path(args.work) / "timing.json"
+    result = timing_figures(args)
     result.write_text(json.dumps(figures, indent=1) + "\n")
     print(f"Timing: figures in {result}")
 
@@ -477,7 +488,7 @@ def check_spef(args):
 
 def check_slacks(args):
     found = signoff_report(args).get("figures", {})
-    timing = Path(args.work) / "timing.json"
+    timing = timing_figures(args)
     if not timing.is_file():
         raise Miss(f"{timing} is missing: run the timing check first")
     figures = json.loads(timing.read_text())
@@ -621,6 +632,8 @@ def main():
             command.add_argument("--tolerance", type=float, default=0.001, help="relative")
         if name == "slacks":
             command.add_argument("--tolerance-ps", type=float, default=10.0)
+        if name in ("timing", "slacks"):
+            command.add_argument("--func-sdc", default="func.sdc", help="functional SDC of the grade, in the views")
 
     scan_list = commands.add_parser("scan-list")
     scan_list.add_argument("--chains", required=True)
