@@ -12,7 +12,11 @@ closing run. Rows R1 to R12 are from the first review, S1 to S4 from the
 second. Rows G1 to G3 are from a review of the clock gates added for power
 in release 2.0, with the requirements, the plan, the unit notes and the RTL
 change as inputs, in which the gated units were also simulated beside their
-earlier RTL.
+earlier RTL. Rows T1 to T6 are from a review of the plan for release 3.0,
+the 160 MHz grade on the same layout. Rows C1 to C4 are from a review of
+its constraint and clock change (commit af77031), by a reviewer with no
+part in it, with the change, its layouts' flow and sign-off reports and
+timing queries on them as inputs.
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +189,16 @@ earlier RTL.
      - Pending row and survivor proofs brought to the new draw: lane-gate
        and reciprocal-hold are proved (the latter by a lemma on the rate
        tracker's miter, commit 312f35c), and clamp-clear, a real escape,
-       is caught by the new chip run ``clamp``. A check in simulation that
-       no gated edge follows a closed enable was proposed and is not
-       written.
-     - Sign-off's mutant check; ``make survivor-proofs``; chip run ``clamp``.
-     - open: 25 of 30 in the closing run (run 23b), every survivor proved
+       is caught by the new chip run ``clamp``. In 3.0, ``make
+       gate-enable`` checks in simulation that each of the 95 gates passes
+       an edge only under an open enable and blocks edges when it closes
+       (commit 763d5f3). It fails on an enable tied to 1 at the cell and on
+       a latch open in the wrong phase, but its reference is the enable at
+       the wrapper's port, so it cannot see a stuck bit in the expression
+       that computes the enable, such as the lane-gate survivor.
+     - Sign-off's mutant check; ``make survivor-proofs``; chip run ``clamp``;
+       ``make gate-enable`` and its self-test.
+     - open: 25 of 30 in both grades' draws of the closing run of 3.0 (run 25), every survivor proved; the gate-enable check and its self-test pass
    * - G3
      - A unit bench that holds its reset low from time zero gives no reset
        edge, so a flop on a gated clock that never rises in reset stays
@@ -200,3 +209,100 @@ earlier RTL.
        and the four-state bench already did.
      - Unit benches of the converter and the edge path.
      - passed (unit benches of the closing run, run 23b)
+   * - T1
+     - The 160 MHz runs take more cycles for the same audio, and a table
+       load is about 1.1 million cycles at 6.25 ns. Added to 2.0's six
+       runs they would push one list to about 57 s, over the bench's 40 s.
+     - Moderate
+     - Each grade has its own list: the 140 MHz grade keeps 2.0's six runs
+       and the 160 MHz grade has six runs of its own at 6.25 ns.
+     - The bench time of each configuration in the closing run.
+     - open: 38.9 s at 160 MHz, but 51.0 s at 140 MHz with both grades side by side in the closing run (run 25)
+   * - T2
+     - One sign-off configuration cannot hold both periods, both workloads
+       and a goal on ``period_ns``: included files cannot override each
+       other, and power is taken at the SDC's period within 1%.
+     - Serious
+     - Two configurations on the same build, each with its design file,
+       SDC, runs and power goal, both including the locked limits.
+     - Both configurations in the closing run.
+     - passed: both configurations SIGNOFF OPEN on the same build (run 25)
+   * - T3
+     - The floorplan check holds synthesized cells and macros to 52% +- 1
+       of the fixed core, and 2.0 uses 51.29%, so every fix and synthesis
+       at 6.25 ns share about 44,000 um2.
+     - Moderate
+     - No RTL change was needed. Synthesis at 6.25 ns uses 51.42%.
+     - The floorplan check in CI and in the closing run.
+     - passed: 51.42% (run 25)
+   * - T4
+     - The fault filter counts core cycles, so its margin against the
+       40 ns coupled pulses falls from about 9 ns at 140 MHz to about
+       2.7 ns at 160 MHz.
+     - Moderate
+     - The specification gives both grades' bounds (2.75 and 8.99 ns of
+       margin with a 1 ns window).
+     - The specification's speed grades section; chip runs ``fault`` and
+       ``fault_160``.
+     - passed: runs fault and fault_160 (run 25)
+   * - T5
+     - The fault response report took a fixed period of 7.142 ns, so at
+       6.25 ns it would report the 140 MHz bound.
+     - Moderate
+     - It reads the clk period from the SDC it is given, and stops on one
+       it cannot read exactly.
+     - ``make fault-response`` at both periods; its self-test, where a
+       wrong period moves the bound and misses.
+     - passed: 73.1 ns and 82.1 ns on run 25's layout; the self-test misses at a wrong period
+   * - T6
+     - Minor points: the far bank's read hop nears zero at 6.25 ns;
+       ``irq_n`` keeps its absolute bound; each new run must carry its own
+       period, since the bench takes the first one given; the carrier moves
+       with the clock.
+     - Minor
+     - Memory clock lead 0.7 ns; 14.284 ns kept in both grades' SDC; every
+       160 MHz run names ``+period_ns=6.25``; the specification gives both
+       carriers.
+     - Floorplan note and sign-off slack; sdc; the bench's clock check.
+     - passed (run 25)
+   * - C1
+     - Sign-off timed ``rst_n`` up to the data inputs of the scan reset
+       bypass muxes, which case analysis cuts in ``func``, and read its
+       worst setup there (+0.115 ns, run 24b). The flow, with
+       ``test_mode`` free, timed the same path on to the flops at 30 ns,
+       so nothing kept that margin.
+     - Serious
+     - Both bound ``rst_n`` at the core period to the eight synchronizer
+       stages' reset pins (commit d02e657).
+     - Sign-off slack, sdc and constrained; the flow's worst path equals
+       sign-off's in run 24c.
+     - passed: sign-off +0.206 ns, the same path as the flow's worst (run 25)
+   * - C2
+     - The pattern that found the synchronizer stages also matched three
+       tie cells, and fell back silently where it found none (in
+       synthesis).
+     - Moderate
+     - The SDC takes the stages' reset pins, stops unless it finds exactly
+       eight, and falls back only in the synthesis session, which says
+       so.
+     - Every layout and sign-off run reads the SDC.
+     - passed: every layout and sign-off session of run 25
+   * - C3
+     - The tree reached 0.46 to 0.70 ns of the 0.7 ns memory clock lead
+       (run 24b), and the memory clock buffers stood 116 to 501 um from
+       the macros' clock pins, with up to 310 ps of slew there at the slow
+       corner.
+     - Moderate
+     - Not changed. The lead is recorded as reached; the macro clock pins
+       are within their Liberty limit, and no path fails.
+     - Project's clock report and floorplan note.
+     - open
+   * - C4
+     - One clock leaf drove the mute and fault synchronizers from about
+       200 um away (103 ps of clock pin slew in run 24b), which the flow's
+       farthest-leaf report, measuring to the centre of a leaf's
+       registers, cannot show.
+     - Minor
+     - Not changed. The layout of run 24c has 54.5 ps at most.
+     - Sign-off's clocks check.
+     - passed: 54.5 ps at most (run 25)

@@ -271,11 +271,12 @@ timing views cover a core supply of 1.08 to 1.32 V and an IO supply of
 1.2 V and 3.3 V).
 
 On the workload (eight channels at 192 kHz and -6 dBFS, every pad
-switching twice a carrier period) the chip draws 55.96 mW at the typical
-corner with ``clk`` at 140 MHz: 55.2 mW in the core and memories, 0.74 mW in
-the pad cells (release 2.0, sign-off's figure on the routed layout of run
-23b). The static drop on the core grid is 0.36% at that power, with the
-supply pads as sources. The 160 MHz grade has not been measured yet.
+switching twice a carrier period) the chip draws 63.34 mW at the typical
+corner with ``clk`` at 160 MHz, 62.50 mW in the core and memories and
+0.84 mW in the pad cells, and 55.52 mW at 140 MHz, 54.79 mW and 0.74 mW
+(release 3.0, sign-off's figures on the routed layout of run 25). The
+static drop on the core grid is at most 0.39% at 160 MHz and 0.35% at
+140 MHz, with the supply pads as sources.
 
 .. list-table::
    :header-rows: 1
@@ -307,13 +308,16 @@ the corner voltages.
 
    * - Rail
      - Limit
-     - Closing run of 1.0 (run 17, commit 143a72b)
+     - 160 MHz, run 25
+     - 140 MHz, run 25
    * - VDD
      - 3%
-     - 0.385%
+     - 0.356%
+     - 0.312%
    * - VSS
      - 3%
-     - 0.443%
+     - 0.394%
+     - 0.345%
 
 Test mode and scan
 ==================
@@ -361,7 +365,9 @@ Hand-off views
        fast_1p32V_m40C
      - Timing of the pins, such as the arcs from ``clk`` to the PWM pads
        and from ``ring_clk`` to ``ring_sdo``. Each file holds one corner,
-       so load only the one that you time.
+       so load only the one that you time. The files are written with the
+       160 MHz constraints; their arcs serve both grades, and the
+       read-back times them on a board with ``func.sdc``.
    * - Netlist
      - ``pwmc_chip.v`` without fill and tap cells, ``pwmc_chip_fill.v``
        with them
@@ -372,9 +378,10 @@ Hand-off views
        the slow corner (maximum RC), 1.0 at the typical and 0.88 at the fast
        corner (minimum RC).
    * - Constraints of both modes
-     - ``func.sdc``, ``scan.sdc``
-     - Operation and test mode. Leave ``PWMC_TEST_CONTROLS`` unset, so that
-       the functional constraints time the functional paths alone.
+     - ``func.sdc`` (160 MHz), ``func_140.sdc`` (140 MHz), ``scan.sdc``
+     - Operation in each grade and test mode. Leave ``PWMC_TEST_CONTROLS``
+       unset, so that the functional constraints time the functional paths
+       alone.
    * - Scan chain list
      - ``scan_chains.txt``
      - One line per register: chain, position from the scan input,
