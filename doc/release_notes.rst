@@ -3,11 +3,216 @@ Release notes
 =============
 
 Each version below names files as its own commit holds them. You rebuild a
-version from that commit with ``make signoff``: version 2.0 from commit
-ef8c9ad and version 1.2 from commit 38fd716, as their closing runs did.
+version from that commit with ``make signoff``: version 3.0 from commit
+56a4e90, version 2.0 from commit ef8c9ad and version 1.2 from commit
+38fd716, as their closing runs did.
 Since version 2.0 the fault filter is part of the sources, and the ECO's
 patches, design file and layout stage, its two sign-off configurations and
 the fill checks against 1.1 are gone.
+
+Version 3.0
+===========
+
+Version 3.0 adds a 160 MHz speed grade of the same chip. The die, pinout,
+outline and function are those of 2.0, and one layout is signed off at two
+clock periods: ``clk`` at 6.25 ns (``signoff/pwmc.toml``) and at 7.142 ns
+(``signoff/pwmc_140.toml``), so a 3.0 part runs beside a 2.0 part at
+140 MHz. At 160 MHz the carrier is 416.67 kHz and the fault filter's times
+are 7/8 of those at 140 MHz, since both count core cycles. You rebuild 3.0
+from commit 56a4e90 with ``make signoff NUM_CORES=8``, as its closing run
+did (run 25, ``runs/25-closing-signoff.rst``).
+
+What changed for speed
+----------------------
+
+Release 2.0's layout, timed at 6.25 ns, missed setup by 0.377 ns at 35
+endpoints, all at the ends of adder chains in the filter lanes, the cubic
+predictor, the rate tracker and the solver (run 24a,
+``runs/24-speed-grade.rst``). No RTL change was needed: the causes lay in
+the constraints that the flow read and in the clock of the memories.
+
+.. list-table:: Causes and fixes
+   :header-rows: 1
+
+   * - Cause
+     - Fix
+     - Commit
+   * - The flow, with the test controls free, bounded ``rst_n`` at the core
+       period through the scan reset bypass to every flop's reset, which
+       sign-off never times in ``func``. It read -0.73 ns there at
+       7.142 ns, and repair strung buffers onto the reset net while the
+       clocked paths kept +0.5 ns.
+     - ``rst_n`` is bounded at the core period to the eight reset
+       synchronizer stages' reset pins, in sign-off and in the flow alike.
+       The bypass keeps the scan mode's 30 ns in the flow.
+     - af77031, d02e657
+   * - Synthesis and repair aimed at 7.142 ns.
+     - The SDC's period is 6.25 ns, and every bound of one core period
+       follows it.
+     - af77031
+   * - The read hop from a macro's clock to its bank's data register bound
+       the memory path (+0.015 ns on 2.0's layout at 6.25 ns).
+     - The memories are clocked 0.7 ns ahead of their banks, up from
+       0.5 ns; the tree reaches 0.46 to 0.70 ns of it.
+     - af77031
+
+Besides the speed grade:
+
+* A second sign-off configuration, ``signoff/pwmc_140.toml``, with its own
+  design file (``design_140.json``, 2.0's six runs), constraints
+  (``constraints/func_140.sdc``, generated from ``constraints/func.sdc``)
+  and power goal; both include the same locked limits.
+* Five bench runs at 6.25 ns (``workload_160``, ``latency_160`` with the
+  clamp check folded in, ``resets_160``, ``ring_160``, ``fault_160``), each
+  seen to fail on a spoiled copy (``make cases-spoiled``). Every case of
+  2.0 is byte-identical, so the PWM edges at 140 MHz are cycle-exact with
+  2.0's.
+* The gate-enable check that design review row G2 proposed (``make
+  gate-enable``), the fault response at each grade's period, a report of
+  the cells that repair resized or added (``make repair-report``), and
+  hand-off views with both grades' constraints.
+
+Before and after
+----------------
+
+.. list-table:: Setup at 6.25 ns, slow corner
+   :header-rows: 1
+
+   * - Unit or path
+     - 2.0's layout (run 24a)
+     - 3.0 (run 25)
+   * - Filter lanes (partial sums)
+     - -0.38 ns, 19 endpoints
+     - met
+   * - Cubic predictor
+     - -0.30 ns, 10 endpoints
+     - met
+   * - Rate tracker
+     - -0.13 ns, 3 endpoints
+     - met
+   * - Newton solver
+     - -0.03 ns, 3 endpoints
+     - met (+0.318 ns, the worst clocked path)
+   * - Worst of every check
+     - -0.377 ns
+     - +0.206 ns (recovery of the core reset's release)
+   * - Bank read, worst hop
+     - +0.015 ns (C2)
+     - +0.736 ns (C2)
+
+.. list-table:: Power at the typical corner, mW
+   :header-rows: 1
+
+   * - Group
+     - 2.0 (run 23b, 140 MHz)
+     - 3.0 at 140 MHz
+     - 3.0 at 160 MHz
+   * - Total
+     - 55.96
+     - 55.52
+     - 63.34
+   * - Clock tree
+     - 10.23
+     - 10.06
+     - 11.46
+   * - Sequential
+     - 25.37
+     - 25.37
+     - 28.91
+   * - Combinational
+     - 9.83
+     - 9.59
+     - 10.97
+   * - Macros
+     - 9.79
+     - 9.77
+     - 11.16
+
+How it was verified
+-------------------
+
+* The chip bench, unchanged, with each grade's runs: coverage 99.72% of
+  lines and 98.96% of branches at 160 MHz and 100% and 100% at 140 MHz, gate-level
+  runs on both netlists, the four-state runs, and equivalence of the
+  synthesized and final netlists to the RTL.
+* Mutants: 25 of 30 caught and 16 of 20 in the control draw in each grade,
+  with the same five survivors, each proved to change no pin by
+  ``scripts/survivors/run.py`` on both draws.
+* The plan was reviewed (rows T1 to T6 of the design review record), and
+  the constraint and clock change by a reviewer with no part in it (rows
+  C1 to C4).
+
+Verdict
+-------
+
+The closing run (run 25) ended
+``SIGNOFF OPEN pwmc (not signed off): 27 passed; open: mutants, routing``
+for the 160 MHz grade and ``SIGNOFF OPEN pwmc_140 (not signed off): 27 passed; open: mutants, routing`` for the 140 MHz grade. The release runs
+on the same build ended ``SIGNOFF FAIL pwmc (not signed off): 28 passed; failed: mutants, routing`` and ``SIGNOFF FAIL pwmc_140 (not signed off): 28 passed; failed: mutants, routing``. The failed items are
+the known misses below; every other check passed, both power goals, the
+``period_ns`` goal of 6.25 ns, the kit's extra DRC rules and the record
+included.
+
+Known misses
+------------
+
+The two misses of 2.0 stand in both grades: mutants 25 of 30 (26 needed;
+a ``tool:`` row, every survivor proved) and signal routing above Metal5
+(the bond pads of the pad ring, 36 port nets).
+
+Weaknesses
+----------
+
+* In the closing run, with both grades' sign-off and the extra rules on
+  the machine, the 140 MHz grade's six runs took 51.0 s, over the bench's
+  40 s (32.9 s in its release run), and the 160 MHz grade's five took
+  38.9 s (27.6 s in its release run). Sign-off notes the overrun and fails
+  nothing. The 160 MHz latency run fits one window at 48 kHz.
+* At 160 MHz a 40 ns coupled pulse on ``fault_n`` keeps 2.75 ns of margin
+  to the filter's bound, against 8.99 ns at 140 MHz.
+* Clock skew is 0.279 ns at the slow corner; the memory clock buffers stand
+  up to 501 um from their macros' clock pins, and the tree reaches 0.46 to
+  0.70 ns of the 0.7 ns lead (run 24b).
+* The gate-enable check cannot see a stuck bit in the expression that
+  computes an enable.
+
+Figures
+-------
+
+.. list-table:: Closing run, run 25
+   :header-rows: 1
+
+   * - Figure
+     - 160 MHz
+     - 140 MHz
+   * - Setup, slow corner
+     - +0.206 ns
+     - +1.098 (clocked paths +1.210) ns
+   * - Hold, worst of both modes
+     - +0.070 ns
+     - +0.070 ns
+   * - clk skew and latency, slow corner
+     - 0.279 ns, 2.18 ns
+     - the same tree
+   * - Clock pin slew at the typical corner
+     - 54.5 ps
+     - the same tree
+   * - Static drop
+     - 0.356% on VDD, 0.394% on VSS
+     - 0.312% on VDD, 0.345% on VSS
+   * - Power in the workload's steady window
+     - 63.34 mW
+     - 55.52 mW
+   * - Fault to every pad low
+     - 73.1 ns, 11.70 periods
+     - 82.1 ns, 11.49 periods
+   * - Synthesized cells, placed cells, utilization
+     - 35,127, 49,923, 57.0%
+     - the same layout
+   * - Wire length
+     - 3.27 m
+     - the same layout
+
 
 Version 2.0
 ===========

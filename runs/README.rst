@@ -563,3 +563,13 @@ buffers and repairs.
      - n/a
      - 2.580
      - 24-speed-grade.rst
+   * - 25 closing run of 3.0 (release 3.0), 160 and 140 MHz
+     - 56a4e90
+     - GDS; make signoff, SIGNOFF OPEN in both grades (mutants, routing)
+     - +0.206 (160 MHz), +1.098 (140 MHz)
+     - 0
+     - +0.070
+     - n/a
+     - 0
+     - 2.580
+     - 25-closing-signoff.rst
