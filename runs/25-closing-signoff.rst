@@ -153,8 +153,9 @@ passed. The bench took 32.9 s at 140 MHz and 27.6 s at 160 MHz there.
 Not run
 -------
 
-The kit's stricter antenna deck, which sign-off's notes describe, was not
-run on this GDS. The project's own checks of the layout (scan shift,
+After the run, the kit's antenna deck with diodes left out of the ratio,
+as sign-off's notes describe, ran on this GDS in KLayout (16 min) and found
+no marker; it is not part of ``make signoff``. The project's own checks of the layout (scan shift,
 four-state netlist, bank paths, current density, routing layers, clock
 report) ran once, on the 160 MHz level, whose period is the shorter and
 whose currents are the higher.

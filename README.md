@@ -188,8 +188,9 @@ window. A short fault pulse in the first nine cycles after a core reset
 sets FAULT (the pads are low then anyway); the bench drives pins clear of
 clock edges, so the 7 and 8 period cases where sampling decides are argued,
 not simulated. The lowest 800 um window of Metal2 holds 26.42% against the
-25% needed, by the project's own count. The kit's stricter antenna deck that
-sign-off's notes describe was not run on the 3.0 GDS.
+25% needed, by the project's own count. The kit's antenna deck with diodes left out
+of the ratio, as sign-off's notes describe, found no marker on run 25's GDS
+(KLayout, 16 min, after the run); sign-off itself does not run it.
 
 The chip is one flat level with no hardened partition, so sign-off's own
 timing of the whole layout is its flat timing, and the project has no
