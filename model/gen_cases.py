@@ -629,6 +629,14 @@ class Run:
         return guess
 
 
+def hold_irq_windows(name, irq, windows):
+    """Stop unless the model's irq_n holds each window's level."""
+    for start, end, level in windows:
+        wrong = [cycle for cycle in range(start, end) if irq[cycle] != level]
+        if wrong:
+            raise ValueError(f"{name}: the model's irq_n is {1 - level} in cycle {wrong[0]} of {start} to {end}")
+
+
 def coarse_delay(edges, origin, sines, low, high, step=512.0):
     """Delay that best explains the edges, by a search over a grid and a fit from the best point."""
     best = None
@@ -1052,10 +1060,8 @@ def rate_latency(name="latency_160", clk_period_ps=CLK_PERIOD_160_PS, budget=2_1
     case = run.case
     irq = run.registers.irq_n()
     irq_windows = [(2, first_clamp + 2, 1), (first_clamp + 2, cleared + 1, 0), (cleared + 1, end_cycle, 1)]
+    hold_irq_windows(name, irq, irq_windows)
     for start, end, level in irq_windows:
-        wrong = [cycle for cycle in range(start, end) if irq[cycle] != level]
-        if wrong:
-            raise ValueError(f"{name}: the model's irq_n is {1 - level} in cycle {wrong[0]} of {start} to {end}")
         case.check("irq", start, end, argument=level)
 
     # Latency windows after every restart: one at 48 kHz, two at 96 kHz and two at 192 kHz, the last without channel 5
@@ -1707,10 +1713,7 @@ def fault_run(name="fault", clk_period_ps=CLK_PERIOD_140_PS, budget=1_150_000):
         wrong = [cycle for cycle in range(start, end) if pads[cycle] != mute_word(cycle, origin)]
         if wrong:
             raise ValueError(f"{name}: the model's pads leave the mute pattern in cycle {wrong[0]} of {start} to {end}")
-    for start, end, level in irq_windows:
-        wrong = [cycle for cycle in range(start, end) if irq[cycle] != level]
-        if wrong:
-            raise ValueError(f"{name}: the model's irq_n is {1 - level} in cycle {wrong[0]} of {start} to {end}")
+    hold_irq_windows(name, irq, irq_windows)
     for start, end in spans:
         if any(run.result.fault[cycle] or not run.result.edge_live[cycle] for cycle in range(start, end + 200)):
             raise ValueError(f"{name}: the burst from cycle {start} stops the audio in the model")
@@ -1806,10 +1809,7 @@ def clamp_run():
     # irq_n low from the cycle after the first clamp's STATUS event until the clear
     irq = run.registers.irq_n()
     irq_windows = [(2, first_clamp + 2, 1), (first_clamp + 2, cleared + 1, 0), (cleared + 1, end_cycle, 1)]
-    for start, end, level in irq_windows:
-        wrong = [cycle for cycle in range(start, end) if irq[cycle] != level]
-        if wrong:
-            raise ValueError(f"clamp: the model's irq_n is {1 - level} in cycle {wrong[0]} of {start} to {end}")
+    hold_irq_windows("clamp", irq, irq_windows)
 
     case = run.case
     case.check("compare", 2, end_cycle)

@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "tb"))
 
 import run_bench  # noqa: E402
+from check_checks import read_case, write_case  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 CARRIER = 384
@@ -25,19 +26,6 @@ CHECK_STEADY = 2
 CHECK_FAULT = 5
 CHECK_IRQ = 7
 CYCLE_BITS = 0xFF_FFFF_FFFF
-
-
-def read_case(path):
-    """Title line, words and {section: (first word, size)} of a case file."""
-    lines = path.read_text().splitlines()
-    words = [int(line, 16) for line in lines[1:] if line.strip()]
-    sections = {}
-    index = 1
-    while words[index] >> 56 != 255:
-        code, size = words[index] >> 56, words[index] & 0xFFFF_FFFF
-        sections[code] = (index + 1, size)
-        index += size + 1
-    return lines[0], words, sections
 
 
 def pad_cycles(words, sections):
@@ -218,7 +206,7 @@ def main():
             sys.exit(1)
         root = work / f"{name}.{what.replace(' ', '_')}"
         (root / "tests" / "cases").mkdir(parents=True)
-        (root / "tests" / "cases" / f"{name}.hex").write_text(title + "\n" + "".join(f"{word:016x}\n" for word in words))
+        write_case(root / "tests" / "cases" / f"{name}.hex", title, words)
         print(f"spoil_cases: {name}: {description}", flush=True)
         jobs.append((name, what, root, period_ps, reason))
 
