@@ -563,6 +563,16 @@ buffers and repairs.
      - n/a
      - 2.580
      - 24-speed-grade.rst
+   * - 25 first start of the closing run, stopped
+     - 4119e06
+     - GDS and views; stopped at the views' Liberty read-back (SDC found no reset synchronizer on the board)
+     - +0.163 (flow)
+     - 0
+     - +0.073 (flow)
+     - n/a
+     - n/a
+     - 2.580
+     - 25-closing-signoff.rst
    * - 25 closing run of 3.0 (release 3.0), 160 and 140 MHz
      - 56a4e90
      - GDS; make signoff, SIGNOFF OPEN in both grades (mutants, routing)
