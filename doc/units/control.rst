@@ -115,10 +115,10 @@ unanswered.
 Bursts
 ~~~~~~
 
-Word k of a frame goes to the address in field 1 plus k. The coefficient data
-port fills the 16 addresses 0x0010 to 0x001F, so a burst of up to 16 words
-that starts at 0x0010 goes entirely to that port. A broadcast burst therefore
-puts the same coefficients into every controller at once.
+Word k of a frame goes to the address in field 1 plus k, modulo 2^16. The
+coefficient data port fills the 16 addresses 0x0010 to 0x001F, so a burst of
+up to 16 words that starts at 0x0010 goes entirely to that port. A broadcast
+burst therefore puts the same coefficients into every controller at once.
 
 A write frame is held in a 16-word buffer until its check field has passed,
 and only then are its words handed to the register file, in order. A frame
@@ -138,7 +138,9 @@ like every field.
 A controller checks every frame that it takes. Controllers that pass a frame
 on do not check it, so an error is flagged only where the frame was meant to
 go. Note that a corrupted HOP bit is not detected. The frame then goes to
-another controller with a valid check.
+another controller with a valid check. Nor is a MARKER of 0: no controller
+takes or decrements that frame, so it returns to the host with its HOP
+unchanged.
 
 Reads
 -----
@@ -176,7 +178,8 @@ fails the host's check on its way out.
 
 Reads have no effect on the registers, except that a read of the coefficient
 port advances its pointer. After a reply with LATE, IN_RESET or a failed
-check, write COEF_ADDR again before you repeat a coefficient read.
+check, or a read frame that broke off, write COEF_ADDR again before you
+repeat a coefficient read.
 
 Reply timing
 ~~~~~~~~~~~~
@@ -217,8 +220,10 @@ of bit 73, leaves at edge 74.
 
 A job of n words holds the queue until 3n + 1 ring clocks after its first
 request, so a request that meets a busy queue leaves at that edge. A read
-goes before a write and a write before an error notice when they are ready
-at the same edge.
+frame that breaks off makes no request after the edge that follows the one
+that samples the bit that breaks it off, and its job counts the words
+already requested. A read goes before a write and a write before an error
+notice when they are ready at the same edge.
 
 Writes and reads go through the same queue in order, so a read that follows
 a write frame to the same controller waits until the writes are done. A

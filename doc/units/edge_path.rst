@@ -56,7 +56,8 @@ the core reset.
    * - ``edge_live``
      - out
      - 1
-     - High while the pads carry audio, registered with the pads.
+     - High while the pads carry audio, registered with the pads. Low while
+       a fault holds the pads low.
    * - ``clamp_status[c]``
      - out
      - 8
@@ -351,8 +352,8 @@ x the legs behave as follows.
      - (0, 384)
      - (192, 192)
    * - +0.995
-     - a 191 or 192, b 192 or 193
-     - a 0 or 1, b 383 or 384
+     - a 190 to 192, b 192 to 194
+     - a 0 to 2, b 382 to 384
    * - 0
      - (96, 288)
      - (96, 288)
@@ -400,7 +401,8 @@ phase, so the bridge's differential output is zero and the bootstrap stays
 charged. Because every change takes effect at a trough for all legs at once,
 the first pulse after a release is whole on every leg. It starts at count 0
 and ends at the leg's own tick a, or continues the high time of the mute
-pattern. ``edge_live`` is high exactly while the pads carry audio.
+pattern. ``edge_live`` is high exactly while the pads carry audio, so it is
+low while a fault holds the pads low.
 
 If ``audio_run`` falls during a period, that period still plays, because all
 its ticks were computed before. The history, the clean flags and every error

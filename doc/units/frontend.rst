@@ -96,10 +96,10 @@ crossing holds in cycles 0 to 3 whatever the receiver does. A change of
 
 Take t as the time of the bclk edge at which ``frame_toggle`` changes and E
 as the first clk edge after t. The delayed toggle changes in cycle E + 3.
-Unless the crossing holds in cycle E + 3, ``frame_event`` is high for exactly
-cycle E + 4, and ``frame_samples`` takes ``frame_data`` at the same edge and
-holds it until the next event. A change met by a hold is never delivered.
-``frame_data`` is read four clk edges after the toggle entered the
+Unless the crossing holds in cycle E + 2 or E + 3, ``frame_event`` is high for
+exactly cycle E + 4, and ``frame_samples`` takes ``frame_data`` at the same
+edge and holds it until the next event. A change met by a hold is never
+delivered. ``frame_data`` is read four clk edges after the toggle entered the
 synchronizer and stays stable for a whole frame, which is what qualifies the
 crossing.
 
@@ -205,12 +205,13 @@ With W the whole part of the filtered period, L = W - floor(W/32),
 H = W + floor(W/32) and T = W + floor(W/2), all computed after the latest
 event. The time-out is 1.5 filtered periods, and the band catches a rate
 change without a gap, such as 48 to 96 kHz, which the time-out alone would
-miss. Every unlock also forgets the previous event. The first event after an
-unlock is only a reference, and the next one locks when its M is between
-512 and 4095 (otherwise it becomes the new reference). That event seeds the
-filter with the period M and its own time as the reference. The range of 512
-to 4095 cycles admits sample rates from about 34 to 273 kHz at 140 MHz and
-from about 39 to 313 kHz at 160 MHz.
+miss. Every unlock also forgets the previous event. An event that unlocks the
+tracker by the band is forgotten too. The first event after an unlock is
+only a reference, and the next one locks when its M is between 512 and 4095
+(otherwise it becomes the new reference). That event seeds the filter with
+the period M and its own time as the reference. The range of 512 to 4095
+cycles admits sample rates from about 34 to 273 kHz at 140 MHz and from
+about 39 to 313 kHz at 160 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -227,9 +228,9 @@ from about 39 to 313 kHz at 160 MHz.
        Falls with ``locked``.
    * - ``period_status``
      - Within 64 cycles after each event that seeds or updates the filter.
-       It keeps its value while the tracker is unlocked. An unlock within
-       about 30 cycles of an event can cut the update short, and the value
-       is then the one from before that event.
+       It keeps its value while the tracker is unlocked, and the core reset
+       clears it. An unlock within about 30 cycles of an event can cut the
+       update short, and the value is then the one from before that event.
 
 Tracking loop
 ~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ Every register is 16 bits wide and is reached over the register ring with a
 A read of an address that holds no register returns 0 with the reply status
 bit UNMAPPED, and a write to it has no effect. Writes to read-only registers
 are ignored. The pad reset sets every register to its reset value, and no
-other reset changes them.
+other reset changes them, except that a core reset clears PERIOD.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -61,7 +61,7 @@ other reset changes them.
      - write
      - 
      - The ring interface writes here to report a frame error. A write sets
-       RING_ERROR. Reads return 0.
+       RING_ERROR. Reads return 0 without UNMAPPED.
 
 CONTROL
 -------
@@ -165,7 +165,8 @@ LIVE
      - The sample history is full, as the rate tracker reports it.
    * - 2
      - EDGE_LIVE
-     - The edge path drives the pads from audio, as it reports it.
+     - The edge path drives the pads from audio, as it reports it (0 while
+       a fault holds the pads low).
    * - 3
      - MUTE_REQ
      - The ``mute_n`` pin is low.
@@ -184,7 +185,8 @@ PERIOD
 ------
 
 The filtered input sample period from the rate tracker, as the rate tracker
-section defines it.
+section defines it. A core reset clears it to 0, and a receiver reset leaves
+it.
 
 COEF_ADDR
 ---------
