@@ -769,12 +769,36 @@ GAIN_RAISE = 164
 CLAMP_CHANNELS_4_5 = 0x3000
 OVERLOAD_WORD = 7 * 128 + 64
 
+# The table is 0 at the prototype's ends (h[0..197]), so no product of the first or the last tap
+# changes an edge. Tap 0 of phases 0 to 31 lies in words 0 to 31, lane 0; the filter reads it as
+# its first tap at those phases, and mirrored as its last tap at phases 96 to 127.
+END_TAP_WORDS = 32
+END_TAP = 0x1000
+
+
+def end_taps(run, cycle, notes):
+    """From a bench cycle on, tap 0 of phases 0 to 31 at END_TAP; returns the cycle in which TABLE_LOADED is back."""
+    stream = run.ring
+    _, words = load_table()
+    values = ring.coefficients(words[:END_TAP_WORDS])
+    for lane in range(0, len(values), 4):
+        values[lane] = END_TAP
+    stream.at(max(len(stream.bits), ring_cycle_at(run.cycle_time(cycle))))
+    first, _ = stream.send(ring.write_frame(0, ring.COEF_ADDR, [0]), "COEF_ADDR of group 0")
+    for start in range(0, len(values), ring.MAX_WORDS):
+        stream.send(ring.write_frame(0, ring.COEF_DATA, values[start:start + ring.MAX_WORDS]), "tap 0 at the ends")
+    stream.idle(ring.read_gap(ring.MAX_WORDS, 4))
+    _, last = stream.send(ring.write_frame(0, ring.CONTROL, [ring.TABLE_LOADED]), "end taps loaded")
+    notes.append((run.cycle_of(RING_OFFSET_PS + first * RING_PERIOD_PS), "tap 0 of phases 0 to 31 set, at both ends of the prototype"))
+    return run.cycle_of(RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS) + chip.WRITE_EDGES
+
 
 def latency():
     """48 and 96 kHz: core restarts at several frame-sync phases, a rate jump, bclk stopped, over-range, mute and fault.
 
     Ends with a table whose DC gain is 1.02, so that DC at the rails lies
-    beyond the carrier, and with two words that saturate the filter.
+    beyond the carrier, with two words that saturate the filter, and with
+    tap 0 of 32 phases set, so that the filter's first and last taps count.
     """
     run = Run("latency", budget=2_600_000)
     hertz = [1009, 3011, 5003, 7013, 9011, 11003, 13001, 15013]
@@ -874,7 +898,10 @@ def latency():
     stream.send(ring.write_frame(0, ring.COEF_DATA, [0x7FFF] * 8), "largest coefficients")
     stream.idle(ring.read_gap(8, 2))
     _, last = stream.send(ring.write_frame(0, ring.CONTROL, [ring.TABLE_LOADED]), "overload table loaded")
-    end_cycle = run.cycle_of(RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS) + 32 * CARRIER
+
+    # The prototype's ends at a coefficient other than 0, with channels 6 and 7 still on their sines
+    ends_loaded = end_taps(run, run.cycle_of(RING_OFFSET_PS + (last + 1) * RING_PERIOD_PS) + 32 * CARRIER, notes)
+    end_cycle = ends_loaded + 32 * CARRIER
     run.tdm.frames(tdm_time, 96000, (run.cycle_time(end_cycle) - tdm_time) // frame96 + 4, beyond, True)
     run.model(end_cycle)
 
@@ -939,6 +966,8 @@ def rate_latency(name="latency_160", clk_period_ps=CLK_PERIOD_160_PS, budget=2_1
     while, and STATUS must keep its clamp bit, and irq_n stay low, until the
     bit is cleared. Every run that checks audio loads the whole table, so the
     clamp checks share this run's load to keep the grade within its bench time.
+    The run ends with tap 0 of 32 phases set, so that the filter's first and
+    last taps count.
     """
     run = Run(name, budget, clk_period_ps)
     hertz = [1009, 3011, 5003, 7013, 9011, 11003, 13001, 15013]
@@ -1037,7 +1066,13 @@ def rate_latency(name="latency_160", clk_period_ps=CLK_PERIOD_160_PS, budget=2_1
     cleared = port.write(ring.STATUS, CLAMP_CHANNEL_5, "clear the clamp bit of channel 5")
     stream.idle(20)
     port.read(ring.STATUS, 1, "STATUS after the clear", {0: (CLAMP_BITS, 0)})
-    end_cycle = run.cycle_of(tdm_time) - 2 * CARRIER
+
+    # The prototype's ends at a coefficient other than 0, on every channel's sine, after the last window
+    stream.idle(20)
+    ends_loaded = end_taps(run, audio_guess + 68 * CARRIER, notes)
+    end_cycle = ends_loaded + 32 * CARRIER
+    frames = max(0, (run.cycle_time(end_cycle + 2 * CARRIER) - tdm_time) // frame192 + 1)
+    tdm_time = run.tdm.frames(tdm_time, rate, frames, sines, True)
     run.model(end_cycle)
 
     # The ring timing assumed above
