@@ -255,13 +255,14 @@ PAD_LIST = python3 flow/pad_list.py --def $(FINAL_DIR)/final.def --source "$(PAD
 PAD_SOURCE ?= the final layout of commit $(shell git rev-parse --short HEAD)
 
 # Results of the steps besides the command, each an exit status
-SIGNOFF_STEPS = equivalence unit gates survivors density extra
+SIGNOFF_STEPS = equivalence unit gates survivors density tm2 extra
 
 .PHONY: signoff signoff-level signoff-level-140 doc-pads
 signoff: grade-sdc-current synth final
 	$(MAKE) --no-print-directory extra-rules-start EXTRA_NAME=pwmc_extra
 	$(MAKE) --no-print-directory views
 	-$(MAKE) --no-print-directory fill-reports; echo $$? > build/signoff/pwmc.density
+	-$(MAKE) --no-print-directory tm2-wide-space-selftest tm2-wide-space; echo $$? > build/signoff/pwmc.tm2
 	-$(MAKE) --no-print-directory -j 2 signoff-level signoff-level-140 SIGNOFF_JOBS=6 SIGNOFF_JOBS_140=5
 	-$(MAKE) --no-print-directory survivor-proofs; echo $$? > build/signoff/pwmc.survivors
 	-$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FINAL_DIR)/final.v; \
@@ -274,7 +275,7 @@ signoff: grade-sdc-current synth final
 	@echo "signoff: $(SIGNOFF_OUT_140) (140 MHz): $$(cat $(SIGNOFF_STATUS_140))"
 	@grep -qx 'command 0, own checks 0, self-tests 0' $(SIGNOFF_STATUS)
 	@grep -qx 'command 0, views 0' $(SIGNOFF_STATUS_140)
-	@test "$$(for step in $(SIGNOFF_STEPS); do cat build/signoff/pwmc.$$step; done | tr -d '\n')" = 000000
+	@test "$$(for step in $(SIGNOFF_STEPS); do cat build/signoff/pwmc.$$step; done | tr -d '\n')" = 0000000
 
 # The kit's extra DRC rules, beside the rest of the sign-off
 # It runs in the background from the moment the GDS exists, with a pinned number
@@ -317,6 +318,15 @@ fill-reports:
 	$(PYTHON_EXE) flow/density_report.py --gds $(FINAL_DIR)/final.gds --threads 4 --label "(final layout)" \
 	  --json build/signoff/pwmc-density.json > build/signoff/pwmc-density.txt
 	cat build/signoff/pwmc-density.txt
+
+# The kit's recommended rule TM2.bR on the final GDS, which sign-off's drc does not report here;
+# the self-test must catch two lines 3 um apart and pass a pair 5 um apart
+.PHONY: tm2-wide-space tm2-wide-space-selftest
+tm2-wide-space:
+	$(PYTHON_EXE) scripts/tm2_wide_space.py --gds $(FINAL_DIR)/final.gds --work build/signoff/tm2_wide_space
+
+tm2-wide-space-selftest:
+	$(PYTHON_EXE) scripts/tm2_wide_space.py --self-test --work build/signoff/tm2_wide_space_selftest
 
 # Proofs of the mutant survivors, on sign-off's mutant report of each grade
 .PHONY: survivor-proofs

@@ -15,8 +15,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Ring, rails and top stripes
+# The two ring wires are 10 um wide and run beside each other along every side, so they
+# stand 5 um apart: the kit's recommended rule TM2.bR asks 5 um beside a TopMetal2 line
+# wider than 5 um over a run of more than 50 um.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 5.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring

@@ -188,7 +188,7 @@ core supply pad pairs on the west, north and south sides.
      - Shape
      - Width, pitch
    * - TopMetal1, TopMetal2
-     - Core ring, 5 um from the core, 3 um between the nets
+     - Core ring, 5 um from the core, 5 um between the nets (the kit's recommended rule TM2.bR)
      - 10 um
    * - TopMetal1, TopMetal2
      - Straps from the ring to each core supply pad's rail, two a pad
