@@ -36,6 +36,8 @@ def rule_values():
 
 def check(gds, top, work):
     """Markers of TM2.bR as (x, y) centres, in um."""
+    # KLayout takes a relative report path from the input's folder, so every path is made absolute
+    gds, work = Path(gds).resolve(), Path(work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     report = work / f"{top}_tm2br.lyrdb"
     report.unlink(missing_ok=True)
