@@ -2,35 +2,35 @@ name,figure,value
 pwmc,bench_edges_per_carrier,32
 pwmc,bench_latency_spread_cycles,0.152
 pwmc,bench_steady_start_ns,7.72811e+06
-pwmc,cell_area_um2,900926
+pwmc,cell_area_um2,908577
 pwmc,core_area_um2,2.58017e+06
 pwmc,die_area_um2,5.42502e+06
-pwmc,excepted_endpoints,1352
+pwmc,excepted_endpoints,1322
 pwmc,exceptions,17
-pwmc,hold_slack_ns,0.070133
+pwmc,hold_slack_ns,0.075062
 pwmc,max_delays_ns,20.534
 pwmc,period_ns,6.25
-pwmc,power_mw,63.3431
-pwmc,setup_slack_ns,0.206303
+pwmc,power_mw,64.2245
+pwmc,setup_slack_ns,0.054166
 pwmc,synth_cells,35127
-pwmc,timed_endpoints,56524
-pwmc,wire_length_um,3.26832e+06
+pwmc,timed_endpoints,56525
+pwmc,wire_length_um,3.32468e+06
 pwmc_140,bench_edges_per_carrier,32
 pwmc_140,bench_latency_spread_cycles,0.305
 pwmc_140,bench_steady_start_ns,7.72856e+06
-pwmc_140,cell_area_um2,900926
+pwmc_140,cell_area_um2,908577
 pwmc_140,core_area_um2,2.58017e+06
 pwmc_140,die_area_um2,5.42502e+06
-pwmc_140,excepted_endpoints,1352
+pwmc_140,excepted_endpoints,1322
 pwmc_140,exceptions,17
-pwmc_140,hold_slack_ns,0.070133
+pwmc_140,hold_slack_ns,0.075062
 pwmc_140,max_delays_ns,21.426
 pwmc_140,period_ns,7.142
-pwmc_140,power_mw,55.5234
-pwmc_140,setup_slack_ns,1.0983
+pwmc_140,power_mw,56.2962
+pwmc_140,setup_slack_ns,0.946166
 pwmc_140,synth_cells,35127
-pwmc_140,timed_endpoints,56524
-pwmc_140,wire_length_um,3.26832e+06
+pwmc_140,timed_endpoints,56525
+pwmc_140,wire_length_um,3.32468e+06
 pwmc_eco1,bench_edges_per_carrier,32
 pwmc_eco1,bench_latency_spread_cycles,0.305
 pwmc_eco1,bench_steady_start_ns,7.72856e+06
