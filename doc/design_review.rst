@@ -217,7 +217,7 @@ timing queries on them as inputs.
      - Each grade has its own list: the 140 MHz grade keeps 2.0's six runs
        and the 160 MHz grade has six runs of its own at 6.25 ns.
      - The bench time of each configuration in the closing run.
-     - open: 38.9 s at 160 MHz, but 51.0 s at 140 MHz with both grades side by side in the closing run (run 25)
+     - open: 35.8 s at 160 MHz, but 41.2 s at 140 MHz with both grades side by side in the closing run (run 26; run 25: 38.9 s and 51.0 s)
    * - T2
      - One sign-off configuration cannot hold both periods, both workloads
        and a goal on ``period_ns``: included files cannot override each

@@ -271,11 +271,11 @@ timing views cover a core supply of 1.08 to 1.32 V and an IO supply of
 1.2 V and 3.3 V).
 
 On the workload (eight channels at 192 kHz and -6 dBFS, every pad
-switching twice a carrier period) the chip draws 63.34 mW at the typical
-corner with ``clk`` at 160 MHz, 62.50 mW in the core and memories and
-0.84 mW in the pad cells, and 55.52 mW at 140 MHz, 54.79 mW and 0.74 mW
-(release 3.0, sign-off's figures on the routed layout of run 25). The
-static drop on the core grid is at most 0.39% at 160 MHz and 0.35% at
+switching twice a carrier period) the chip draws 64.22 mW at the typical
+corner with ``clk`` at 160 MHz, 63.38 mW in the core and memories and
+0.84 mW in the pad cells, and 56.30 mW at 140 MHz, 55.56 mW and 0.74 mW
+(release 3.1, sign-off's figures on the routed layout of run 26). The
+static drop on the core grid is at most 0.41% at 160 MHz and 0.36% at
 140 MHz, with the supply pads as sources.
 
 .. list-table::
@@ -308,16 +308,16 @@ the corner voltages.
 
    * - Rail
      - Limit
-     - 160 MHz, run 25
-     - 140 MHz, run 25
+     - 160 MHz, run 26
+     - 140 MHz, run 26
    * - VDD
      - 3%
-     - 0.356%
-     - 0.312%
+     - 0.361%
+     - 0.317%
    * - VSS
      - 3%
-     - 0.394%
-     - 0.345%
+     - 0.403%
+     - 0.353%
 
 Test mode and scan
 ==================

@@ -3,12 +3,128 @@ Release notes
 =============
 
 Each version below names files as its own commit holds them. You rebuild a
-version from that commit with ``make signoff``: version 3.0 from commit
-56a4e90, version 2.0 from commit ef8c9ad and version 1.2 from commit
-38fd716, as their closing runs did.
+version from that commit with ``make signoff``: version 3.1 from commit
+dd4b454 (its closing run ran at 75012f5, see below), version 3.0 from
+commit 56a4e90, version 2.0 from commit ef8c9ad and version 1.2 from
+commit 38fd716, as their closing runs did.
 Since version 2.0 the fault filter is part of the sources, and the ECO's
 patches, design file and layout stage, its two sign-off configurations and
 the fill checks against 1.1 are gone.
+
+Version 3.1
+===========
+
+Version 3.1 is version 3.0's chip, in the same two speed grades on one
+layout, with the same RTL, die, pinout, outline and function. You rebuild
+it from commit dd4b454 with ``make signoff NUM_CORES=8``. Its closing run
+(run 26, ``runs/26-closing-signoff.rst``) ran that command at commit
+75012f5, where the new TM2.bR step's self-test could not write its report;
+dd4b454 makes that script's paths absolute and changes nothing else, and
+both its targets passed on run 26's build.
+
+What changed
+------------
+
+* The core ring's VDD and VSS wires, 10 um wide, stand 5 um apart
+  (``flow/pdn.tcl``; 3 um before). Along the ring's TopMetal2 sides, north
+  and south, the 3 um gap broke the kit's recommended rule TM2.bR: space
+  beside a TopMetal2 line wider than 5 um, over a parallel run of more than
+  50 um, at least 5 um. On 3.0's rebuilt GDS the rule as the kit's rule
+  table states it gives 2 markers, at (1163.04, 346.38) and (1163.04,
+  1985.88) in ``pwmc_chip``. Sign-off's drc check does not report them,
+  nor does the kit's own deck, whose rule lets the shapes around the two
+  wires shield them from each other. Versions 1.0 to 3.0 have the same
+  ring and break the rule; only 3.0's GDS was checked.
+* ``make tm2-wide-space`` checks TM2.bR on the final GDS, with the rule's
+  values read from the kit's rule table, and ``make signoff`` runs it with
+  its self-test (three drawn pairs of lines; markers at the two pairs 3 um
+  apart alone).
+* The bench's table is 0 at the prototype's ends (h[0..197]), so no chip
+  run could see the product of the filter's first or last tap: a result
+  register loaded one cycle early, which drops the last product, passed
+  every chip run (the filter's unit bench caught it). Both latency runs
+  now end by setting tap 0 of phases 0 to 31 to 0x1000 and comparing
+  every edge for 32 more periods; with that fault applied, the 160 MHz
+  bench fails ``latency_160`` and the 140 MHz bench fails ``latency``.
+  Every other case is byte-identical to 3.0's.
+
+The grid is an input of the placer's timing estimates, so the layout
+differs from 3.0's from global placement on. The flow's ECO stage closed
+setup on it.
+
+Verdict
+-------
+
+The closing run ended
+``SIGNOFF OPEN pwmc (not signed off): 27 passed; open: mutants, routing``
+for the 160 MHz grade and ``SIGNOFF OPEN pwmc_140 (not signed off): 27 passed; open: mutants, routing`` for the 140 MHz grade. The release runs
+on the same build ended ``SIGNOFF FAIL pwmc (not signed off): 28 passed; failed: mutants, routing`` and ``SIGNOFF FAIL pwmc_140 (not signed off): 28 passed; failed: mutants, routing``. The failed items are
+the known misses below; every other check passed, both power goals, the
+``period_ns`` goal of 6.25 ns, the kit's extra DRC rules and the record
+(18 of 18 in each) included.
+
+Known misses
+------------
+
+The two misses of 3.0 stand in both grades: mutants 25 of 30 (26 needed;
+a ``tool:`` row, every survivor proved) and signal routing above Metal5
+(the bond pads of the pad ring, 36 port nets).
+
+Weaknesses
+----------
+
+* In the closing run the 140 MHz grade's six runs took 41.2 s, over the
+  bench's 40 s (37.1 s in its release run), and the 160 MHz grade's five
+  took 35.8 s (34.5 s). Sign-off notes the overrun and fails nothing.
+* Setup at 160 MHz is +0.054 ns, against 3.0's +0.206 ns.
+* At 160 MHz a 40 ns coupled pulse on ``fault_n`` keeps 2.75 ns of margin
+  to the filter's bound, against 8.99 ns at 140 MHz.
+* Clock skew is 0.247 ns at the slow corner.
+* The gate-enable check cannot see a stuck bit in the expression that
+  computes an enable.
+* The kit's antenna deck with diodes left out of the ratio was not run on
+  3.1's GDS.
+
+Figures
+-------
+
+.. list-table:: Closing run, run 26
+   :header-rows: 1
+
+   * - Figure
+     - 160 MHz
+     - 140 MHz
+   * - Setup, slow corner
+     - +0.054 (clocked paths +0.062) ns
+     - +0.946 (clocked paths +0.954) ns
+   * - Hold, worst of both modes
+     - +0.075 ns
+     - +0.075 ns
+   * - clk skew and latency, slow corner
+     - 0.247 ns, 2.15 ns
+     - the same tree
+   * - Clock pin slew at the typical corner
+     - 54.4 ps
+     - the same tree
+   * - Static drop
+     - 0.361% on VDD, 0.403% on VSS
+     - 0.317% on VDD, 0.353% on VSS
+   * - Power in the workload's steady window
+     - 64.22 mW
+     - 56.30 mW
+   * - Fault to every pad low
+     - 73.4 ns, 11.74 periods
+     - 82.3 ns, 11.52 periods
+   * - Synthesized cells, placed cells, utilization
+     - 35,127, 49,982, 57.3%
+     - the same layout
+   * - Wire length
+     - 3.32 m
+     - the same layout
+   * - TM2.bR markers (project's check)
+     - 0 (3.0: 2)
+     - the same GDS
+
 
 Version 3.0
 ===========

@@ -335,13 +335,13 @@ the PWM clock-to-out from the clk pad. This meets the 12 cycles asked for
 when ``d + t_co`` is at most ``2 T``, 12.5 ns at 160 MHz and 14.28 ns at
 140 MHz. The port budgets alone do not promise that: they allow ``d`` up to
 one period less the insertion delay and ``t_co`` up to ``T`` + 4.858 ns. The
-layout of release 3.0 meets it in both grades at the slow corner with ``d``
-of 2.60 ns (4.96 ns from the pin to the first stage with its setup time,
-less 2.36 ns of clock insertion) and ``t_co`` of 8.03 ns, 10.63 ns together,
-so every pad is low within 73.1 ns (11.70 periods) of the falling edge at
-160 MHz, against 75.0 ns, and within 82.1 ns (11.49 periods) at 140 MHz,
+layout of release 3.1 meets it in both grades at the slow corner with ``d``
+of 2.79 ns (5.03 ns from the pin to the first stage with its setup time,
+less 2.24 ns of clock insertion) and ``t_co`` of 8.10 ns, 10.89 ns together,
+so every pad is low within 73.4 ns (11.74 periods) of the falling edge at
+160 MHz, against 75.0 ns, and within 82.3 ns (11.52 periods) at 140 MHz,
 against 85.7 ns (``make fault-response`` on that layout's slow-corner
-parasitics, run 25). ``make fault-response`` reports the bound at the period of each grade's
+parasitics, run 26). ``make fault-response`` reports the bound at the period of each grade's
 constraints, and stops on constraints whose clk period it cannot read
 exactly. The FAULT bit is set at ``E10`` as well. ``irq_n`` is a register
 one cycle behind STATUS, so it goes low at ``E11``, its clock-to-out later.

@@ -583,3 +583,23 @@ buffers and repairs.
      - 0
      - 2.580
      - 25-closing-signoff.rst
+   * - 26a 3.0's sources rebuilt, TM2.bR checked
+     - 8a48df2
+     - GDS; the project's TM2.bR check: 2 markers on the core ring
+     - +0.163 (flow)
+     - 0
+     - +0.073 (flow)
+     - n/a
+     - n/a
+     - 2.580
+     - 26-closing-signoff.rst
+   * - 26 closing run of 3.1 (release 3.1), 160 and 140 MHz
+     - 75012f5
+     - GDS; make signoff, SIGNOFF OPEN in both grades (mutants, routing); the tm2 step's self-test wrote no report, passed with dd4b454 on the same build
+     - +0.054 (160 MHz), +0.946 (140 MHz)
+     - 0
+     - +0.075
+     - n/a
+     - 0
+     - 2.580
+     - 26-closing-signoff.rst

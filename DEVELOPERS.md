@@ -66,8 +66,9 @@ Change `tools/` in commits of its own.
 ## Releases
 
 A release is rebuilt from its commit with `make signoff`, so every file it
-needs stays in that commit. Release 3.0, both speed grades on one layout,
-is rebuilt from commit 56a4e90, and release 2.0 from commit ef8c9ad.
+needs stays in that commit. Release 3.1, both speed grades on one layout,
+is rebuilt from commit dd4b454, release 3.0 from commit 56a4e90, and
+release 2.0 from commit ef8c9ad.
 Release 1.2, the last one made as an ECO on a routed layout, is rebuilt
 from commit 38fd716. A change for the next
 release goes into the sources themselves, and the layout is built again from
