@@ -22,6 +22,8 @@ import sys
 import xml.etree.ElementTree as ET
 from pathlib import Path
 
+import klayout.db as db
+
 HERE = Path(__file__).resolve().parent
 DECK = HERE / "tm2_wide_space.drc"
 RULES = (Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.tech" / "klayout" / "tech" / "drc"
@@ -61,13 +63,15 @@ def check(gds, top, work):
         if (item.findtext("category") or "").strip("'") != RULE:
             raise SystemExit(f"tm2 wide space: {report} has an item of another rule")
         text = item.findtext("values/value") or ""
-        numbers = [float(v) for v in text.replace("edge-pair:", "").replace("(", " ").replace(")", " ")
-                   .replace(";", " ").replace(",", " ").replace("/", " ").replace("|", " ").split()
-                   if v.replace(".", "", 1).replace("-", "", 1).isdigit()]
-        if len(numbers) != 8:
+        try:
+            if not text.startswith("edge-pair: "):
+                raise ValueError("not an edge pair")
+            pair = db.DEdgePair.from_s(text[len("edge-pair: "):])
+        except Exception:
             raise SystemExit(f"tm2 wide space: cannot read the marker '{text}'")
-        edges = [tuple(sorted([tuple(numbers[k:k + 2]), tuple(numbers[k + 2:k + 4])])) for k in (0, 4)]
-        found[tuple(sorted(edges))] = (sum(numbers[0::2]) / 4, sum(numbers[1::2]) / 4)
+        edges = tuple(sorted(tuple(sorted([(e.p1.x, e.p1.y), (e.p2.x, e.p2.y)])) for e in (pair.first, pair.second)))
+        centre = pair.bbox().center()
+        found[edges] = (centre.x, centre.y)
     found = sorted(found.values())
     print(f"tm2 wide space: {gds} ({top}): {RULE} (space {values['space']} um beside a line wider than "
           f"{values['wide']} um over a run of more than {values['run']} um): {len(found)} marker(s)")
@@ -77,8 +81,6 @@ def check(gds, top, work):
 
 
 def self_test(work):
-    import klayout.db as db
-
     layout = db.Layout()
     layout.dbu = 0.001
     cell = layout.create_cell("tm2_test")
