@@ -60,7 +60,11 @@ is new. The flow's own figures: 6_eco_routed setup -0.143 ns at 13
 endpoints, then the scripted ECO stage (setup repair, 316 hold buffers,
 748 nets rerouted) ends at setup +0.017 ns and hold +0.078 ns. The
 layout that ``make final`` built in the project's own build folder from
-the same sources has the same final DEF (md5 396ba4ed).
+the same sources, before they were committed (the development build), has
+the same final DEF (md5 396ba4ed). On it the TM2.bR check found no marker,
+and ``signoff run signoff/pwmc.toml --only slack,electrical,ir`` passed
+slack (42 of 42) and electrical (19 of 19); it was stopped in its IR step
+when the closing run started, so IR was judged by run 26 alone.
 
 Figures
 -------

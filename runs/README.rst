@@ -593,6 +593,16 @@ buffers and repairs.
      - n/a
      - 2.580
      - 26-closing-signoff.rst
+   * - 26 development build, ring nets 5 um apart
+     - 75012f5 (as uncommitted changes on 14750a4)
+     - GDS; TM2.bR check: no marker; sign-off slack and electrical pass (IR stopped); the same final DEF as run 26
+     - +0.017 (flow)
+     - 0
+     - +0.078 (flow)
+     - n/a
+     - 0
+     - 2.580
+     - 26-closing-signoff.rst
    * - 26 closing run of 3.1 (release 3.1), 160 and 140 MHz
      - 75012f5
      - GDS; make signoff, SIGNOFF OPEN in both grades (mutants, routing); the tm2 step's self-test wrote no report, passed with dd4b454 on the same build
